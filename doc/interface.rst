@@ -1,0 +1,296 @@
+Meander-OFDR interface
+======================
+
+This is what the block shows at its ports and registers. The function behind
+them, number formats and error cases are in the specification
+(*Meander-OFDR beat demodulator: specification*).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 12 12 38
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Use
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 130 MHz
+   * - ``adc_clk``
+     - in
+     - 1
+     -
+     - ADC clock, 125 MHz, asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``adc_rst_n``
+     - in
+     - 1
+     - async
+     - ADC-side reset, active low
+   * - ``axil_rst_n``
+     - in
+     - 1
+     - async
+     - host interface reset, active low
+   * - ``axil_phase``
+     - in
+     - 1
+     - ``core_clk``
+     - high in the ``core_clk`` cycle before each rising edge of the host's
+       65 MHz clock
+   * - ``s_axis_adc_tdata``
+     - in
+     - 16
+     - ``adc_clk``
+     - ADC sample, signed
+   * - ``s_axis_adc_tuser``
+     - in
+     - 1
+     - ``adc_clk``
+     - first sample of a sweep
+   * - ``s_axis_adc_tvalid``
+     - in
+     - 1
+     - ``adc_clk``
+     -
+   * - ``s_axis_adc_tready``
+     - out
+     - 1
+     - ``adc_clk``
+     -
+   * - ``m_axis_phase_tdata``
+     - out
+     - 32
+     - ``core_clk``
+     - one bin, fields below
+   * - ``m_axis_phase_tlast``
+     - out
+     - 1
+     - ``core_clk``
+     - bin 255 of a sub-sweep
+   * - ``m_axis_phase_tvalid``
+     - out
+     - 1
+     - ``core_clk``
+     -
+   * - ``m_axis_phase_tready``
+     - in
+     - 1
+     - ``core_clk``
+     -
+   * - ``s_axil_aw*``, ``s_axil_w*``, ``s_axil_b*``, ``s_axil_ar*``,
+       ``s_axil_r*``
+     - both
+     - AXI4-Lite
+     - ``axil_clk``
+     - 12-bit addresses, 32-bit data, ``wstrb[3:0]``, ``bresp[1:0]``,
+       ``rresp[1:0]``; no ``prot``
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - opens every clock gate and bypasses the reset synchronizers
+   * - ``scan_in``
+     - in
+     - 17
+     -
+     - chain inputs; chain 16 is on ``adc_clk``
+   * - ``scan_out``
+     - out
+     - 17
+     -
+     - chain outputs
+
+Every AXI port is registered next to its pin. The phase stream holds
+``tdata`` and ``tlast`` stable while ``tvalid`` is high and ``tready`` low.
+
+Phase stream word
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 31:14
+     - unwrapped phase, low 18 bits, 2 pi = 65536; 0 with ``no_reference``
+   * - 13
+     - ``faded``: magnitude below ``FADE_FLOOR``
+   * - 12
+     - ``no_reference``: the sub-sweep had no reference from the sweep before
+   * - 11:8
+     - sub-sweep number, 0 to 14
+   * - 7:0
+     - bin number
+
+Registers
+---------
+
+The register file sits in the core domain. Addresses are byte addresses of
+32-bit words; bits not listed read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 8 12 50
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4F464452
+     - block identifier
+   * - 0x004
+     - ``CONFIG``
+     - RO
+     - see text
+     - bits 3:0 ``NUM_ENGINES``; bits 15:8 revision (0 base, 1 after the late
+       change)
+   * - 0x008
+     - ``CTRL``
+     - RW
+     - 0
+     - bit 0 ``ENABLE``
+   * - 0x00C
+     - ``STATUS``
+     - RO
+     - 0
+     - bit 0 ``BUSY``: a sweep, a flush, or a word not yet out; bit 1
+       ``FLUSHING``; bit 2 ``IN_SWEEP``
+   * - 0x010
+     - ``FADE_FLOOR``
+     - RW
+     - 0
+     - bits 15:0, unsigned magnitude floor
+   * - 0x014
+     - ``SWEEPS``
+     - RO
+     - 0
+     - sweeps started
+   * - 0x018
+     - ``SHORT_SWEEPS``
+     - RO
+     - 0
+     - sweeps ended before their 4096th sample
+   * - 0x01C
+     - ``LONG_SWEEPS``
+     - RO
+     - 0
+     - sweeps with samples past the 4096th
+   * - 0x020
+     - ``DROPPED_SAMPLES``
+     - RO
+     - 0
+     - samples dropped past the 4096th
+   * - 0x024
+     - ``REFERENCE_VALID``
+     - RO
+     - 0
+     - bits 14:0, one reference-valid bit per sub-sweep
+   * - 0x400 to 0x7FC
+     - ``WINDOW0[i]``
+     - RW
+     - kept
+     - engine 0's window entry ``i`` at 0x400 + 4 i, bits 15:0
+   * - 0x800 to 0xBFC
+     - ``WINDOW1[i]``
+     - RW
+     - kept
+     - engine 1's window entry ``i`` at 0x800 + 4 i, bits 15:0
+
+The four counters are 32 bits wide, wrap, and are cleared by a core reset and
+when ``CTRL.ENABLE`` rises. Write strobes select bytes: ``wstrb[0]`` bits 7:0,
+and so on. A write to a read-only register is ignored and answered OKAY.
+
+Responses
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - Access
+     - Response
+     - Effect
+   * - register, or a window table while ``CTRL.ENABLE`` and ``STATUS.BUSY``
+       are 0
+     - OKAY
+     - as above
+   * - a window table while ``CTRL.ENABLE`` or ``STATUS.BUSY`` is 1
+     - SLVERR
+     - none; read data 0
+   * - ``WINDOW1`` with ``NUM_ENGINES = 1``, or an address not listed
+     - DECERR
+     - none; read data 0
+
+Transfers
+~~~~~~~~~
+
+The interface takes one transaction at a time. A write is taken in a cycle
+in which both ``s_axil_awvalid`` and ``s_axil_wvalid`` are high, and
+``s_axil_awready`` and ``s_axil_wready`` are then high together for that one
+cycle. A read is taken when ``s_axil_arvalid`` is high. No new transaction is
+taken until the response of the last one has been accepted.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - A read and a write wait in the same cycle, to one register or not
+     - The read is taken first and returns the value from before the write.
+   * - Host access to a window table while the engines run or flush
+     - SLVERR, no effect. The engines' own reads of the table are never
+       disturbed.
+   * - A write to ``CTRL`` or ``FADE_FLOOR`` during a sweep
+     - Takes effect on the next core cycle after the write's response. A new
+       fade floor applies to every bin whose magnitude is compared after that.
+   * - ``core_rst_n`` during a transfer
+     - The transfer is dropped without a response. All ready and valid
+       outputs fall at once.
+   * - ``axil_rst_n`` during a transfer
+     - Within three core cycles the transfer is dropped without a response. A
+       write whose response has been sent has taken effect, and one not yet
+       answered has not.
+   * - ``adc_rst_n`` during a sweep
+     - ``s_axis_adc_tready`` falls at once. The sweep ends as a short one.
+   * - Output backpressure during a flush
+     - Flush steps stop while the output FIFO could overflow and go on paced
+       afterwards. Nothing is lost. The held words leave in their usual
+       order, later by the stall.
+   * - Two sub-sweeps' words on the output stream
+     - They interleave, engine 0's word first on each step, as the
+       specification's section on output words gives.
+   * - A sweep start during a flush
+     - It waits in the input FIFO until the flush ends.
+
+Latency
+-------
+
+From the ADC handshake of a sub-sweep's last sample to the output handshake of
+its bin 255, with ``m_axis_phase_tready`` high: ``LATENCY_CYCLES`` core cycles,
+within two, for every kept sub-sweep. ``LATENCY_CYCLES`` is fixed when the RTL
+has been measured.

@@ -1,0 +1,557 @@
+Meander-OFDR beat demodulator: specification
+============================================
+
+Meander-OFDR demodulates the beat signal of a segmented-sweep fiber strain
+interrogator. ADC samples arrive at 125 MS/s. Each 4096-sample sweep is cut
+into 15 half-overlapped sub-sweeps of 512 samples, and every sub-sweep gives a
+phase sample for each of the 256 positive frequency bins, each bin being one
+stretch of fiber. Two identical engines take the sub-sweeps in turn, a shared
+unwrap unit keeps a running phase for every bin, and a packer sends one 32-bit
+word per bin to the host's packet builder.
+
+The block is one flat level, ``meander``, in IHP SG13G2, clocked at 130 MHz.
+This document is the reference for the RTL, the reference model and the
+testbench. Ports and registers are tabulated in the interface description
+(*Meander-OFDR interface*). Numbers that the testbench checks are given here
+once.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Data flow
+---------
+
+::
+
+   ADC stream ──► input FIFO ──► framer ──┬─► engine 0: window ─ FFT ─ phase ──┐
+   (adc_clk)     (16 words)    (core_clk) └─► engine 1: window ─ FFT ─ phase ──┤
+                                                                              ▼
+                                           phase stream ◄── packer ◄── unwrap
+                                           (32-bit words)  (256-word FIFO)
+
+Samples cross from ``adc_clk`` into ``core_clk`` through a 16-word FIFO. The
+framer counts samples within the sweep and hands each one to the engine, or
+both engines, whose sub-sweep covers it. Sub-sweep ``j`` (0 to 14) covers
+samples ``256 j`` to ``256 j + 511``. Engine 0 takes the even sub-sweeps
+(8 per sweep) and engine 1 the odd ones (7 per sweep), so every sample past the
+first 256 and before the last 256 goes to both engines.
+
+Each engine windows its frame, takes a 512-point FFT and turns every positive
+bin into a phase and a magnitude. It subtracts the phase that the same bin of
+the same sub-sweep had one sweep earlier, and stores the new phase for the next
+sweep. The unwrap unit turns the stream of phase differences of each bin into a
+continuous phase. The packer puts one bin into each output word.
+
+With ``NUM_ENGINES = 1`` only engine 0 is built, and only the even sub-sweeps
+are processed. The output then carries a phase sample for every bin every 512
+samples instead of every 256.
+
+Number formats
+--------------
+
+All values are two's complement unless stated otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - Quantity
+     - Format
+     - Meaning
+   * - ADC sample
+     - signed 16 bit
+     - as received in ``s_axis_adc_tdata``
+   * - Window coefficient
+     - unsigned 16 bit
+     - ``w / 65536``; written by the host
+   * - FFT data
+     - signed 16 + 16 bit
+     - real part in bits 15:0, imaginary part in bits 31:16 of a delay-line word
+   * - Twiddle factor
+     - signed 16 + 16 bit
+     - Q2.14, so that 1.0 is 16384 exactly
+   * - Phase
+     - 16 bit
+     - a full turn (2 pi) is 65536; taken modulo 65536
+   * - Magnitude
+     - unsigned 16 bit
+     - about 0.8234 times the bin's modulus
+   * - Phase difference
+     - signed 16 bit
+     - -32768 to 32767, that is -pi to just under pi
+   * - Unwrapped phase
+     - signed 32 bit
+     - a full turn is 65536; wraps after 32768 turns
+
+Window
+------
+
+The frame position ``i`` (0 to 511) of a sample selects the table address
+``i`` for ``i < 256`` and ``511 - i`` otherwise, so the 256-entry table holds
+the first half of a symmetric window. With the sample ``s`` and the coefficient
+``w``, the FFT input is
+
+::
+
+   x_re = (s * w + 32768) >>> 16
+   x_im = 0
+
+where ``>>>`` is an arithmetic shift right, which rounds towards minus
+infinity. The result always fits in 16 bits.
+
+FFT
+---
+
+Definition
+~~~~~~~~~~
+
+The transform is a 512-point radix-2\ :sup:`2` decimation-in-frequency FFT.
+It is defined here on an array ``x[0..511]`` of complex values in input order.
+Nine stages are applied in turn, and after the last one the array element at
+position ``p`` holds bin ``bitrev9(p)`` of the transform, scaled by 1/512.
+The hardware streams the array positions in order, so the rules below also give
+the exact bits of every output.
+
+Stage ``s`` (1 to 9) splits the array into blocks of ``M = 512 >> (s - 1)``
+elements, with ``H = M / 2``. Within a block starting at ``base``, for each
+``n`` from 0 to ``H - 1``, with ``a = x[base + n]`` and ``b = x[base + n + H]``:
+
+* odd stages (1, 3, 5, 7, 9) use ``t = b``;
+* even stages (2, 4, 6, 8) use ``t = b`` where ``base & M`` is 0, and
+  ``t = -j b = (b_im, -b_re)`` where it is not, that is in the second half of
+  the block of the stage before;
+* then ``x[base + n] = (a + t) >>> 1`` and ``x[base + n + H] = (a - t) >>> 1``,
+  on the real and imaginary parts separately, computed at 17 bits.
+
+The halving can't overflow, so no stage saturates. After each even stage
+``s`` the array is multiplied by twiddle factors. The block of the stage before
+has ``N = 2 M`` elements and four quarters of ``Q = M / 2`` elements. The
+element at ``base_N + q Q + n`` (quarter ``q`` from 0 to 3, ``n`` from 0 to
+``Q - 1``) is multiplied by ``W(N, m)`` with ``m = n * r(q)`` and
+``r = (0, 2, 1, 3)``::
+
+   W(N, m)_re = round( 16384 * cos(2 pi m / N))
+   W(N, m)_im = round(-16384 * sin(2 pi m / N))
+
+   y_re = sat16((x_re * W_re - x_im * W_im + 8192) >>> 14)
+   y_im = sat16((x_re * W_im + x_im * W_re + 8192) >>> 14)
+
+``round`` takes a half away from zero, and ``sat16`` clips to -32768 and
+32767. Since ``W(N, 0)`` is exactly 1.0, quarter 0 passes unchanged. The four
+twiddle stages use ``N`` = 512, 128, 32 and 8. The tables are written by the
+same generator for the RTL and the model.
+
+Because the input is real, the positive bins 0 to 255 sit at the even positions
+``p = 2 a``, and ``bitrev9(2 a) = bitrev8(a)``. Bin ``k = bitrev8(a)`` is the
+``a``-th positive bin to leave the FFT, and ``a`` is called its arrival index.
+
+Pipeline
+~~~~~~~~
+
+The hardware is a single-path delay feedback pipeline. Stage ``s`` has a delay
+line of ``512 >> s`` words: 256, 128, 64, 32, 16, 8, 4, 2 and 1. The three
+longest are SRAMs and the rest are flip-flops. The whole FFT, its pipeline
+registers included, moves only on a step (see below), so its output position
+advances by one on each step. Position ``p`` of a frame leaves the FFT a fixed
+number of steps after position ``p`` of the same frame entered it.
+
+Phase and magnitude
+-------------------
+
+Each positive bin goes through a 16-iteration CORDIC in vectoring mode. With
+the bin's parts ``re`` and ``im``, at 20 bits::
+
+   x = re << 2,  y = im << 2,  z = 0
+   if x < 0:  x = -x,  y = -y,  z = 32768
+   for i in 0 .. 15:
+       if y >= 0:  x, y, z = x + (y >>> i), y - (x >>> i), z + A[i]
+       else:       x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]
+   phase     = z mod 65536
+   magnitude = x >>> 3
+
+Both updates of ``x`` and ``y`` in one iteration use the values from before
+it. The angle table is ``A[i] = round(65536 atan(2^-i) / (2 pi))``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - i
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+   * - A[i]
+     - 8192
+     - 4836
+     - 2555
+     - 1297
+     - 651
+     - 326
+     - 163
+     - 81
+     - 41
+     - 20
+     - 10
+     - 5
+     - 3
+     - 1
+     - 1
+     - 0
+
+A bin is faded when its magnitude is below the fade floor (``FADE_FLOOR``,
+unsigned compare). A floor of 0 fades nothing.
+
+Reference store and phase difference
+------------------------------------
+
+Each engine keeps the phase of every bin of each of its sub-sweeps from the
+sweep before, in a 512 x 64 single-port SRAM. A word holds four phases of one
+sub-sweep in arrival order: arrival index ``a`` lies in word
+``64 slot + a / 4``, bits ``16 (a mod 4) + 15`` down to ``16 (a mod 4)``. The
+slot of sub-sweep ``j`` is ``j / 2``, so engine 0 uses slots 0 to 7 and
+engine 1 slots 0 to 6. Each word is read once and written once for every four
+bins.
+
+Every sub-sweep has a reference-valid bit. All 15 are cleared when
+``CTRL.ENABLE`` goes from 0 to 1, and by a core reset. A bit is set when its
+sub-sweep's write-back has completed, that is after the word that holds arrival
+index 255 has been written.
+
+For a bin with a valid reference ``r``, the phase difference is
+``d = (phase - r) mod 65536`` read as signed. For a bin whose sub-sweep has no
+valid reference, ``d`` is not defined and the bin goes out with
+``no_reference`` set. In both cases the new phase is written back, so the bin
+has a reference one sweep later.
+
+The base revision only flags faded bins. Their phases are used like any other.
+
+Unwrap
+------
+
+The unwrap store holds one 32-bit word ``U`` for each of the 256 bins, the
+unwrapped phase of the bin's latest difference. Its low 16 bits are that
+difference itself, and its high 16 bits count whole turns. For each bin that
+leaves an engine:
+
+* without a valid reference: ``U = 0``, and the old word is not read;
+* otherwise: ``step = (d - U[15:0]) mod 65536`` read as signed, and
+  ``U = U + step`` (modulo 2\ :sup:`32`).
+
+The output carries the new ``U``. Because the first sub-sweep of every bin after
+``CTRL.ENABLE`` rises has no valid reference, every word of the store is written
+before it is read.
+
+Engine 1's bins reach the unwrap one core cycle after they leave its phase
+unit. Each engine gives a positive bin at most on every other step, and a step
+takes at least one core cycle, so the two engines never use the store in the
+same cycle.
+
+Output words
+------------
+
+Each output word carries one bin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Bits
+     - Field
+   * - 31:14
+     - ``U[17:0]``, the unwrapped phase modulo 4 turns (2 pi = 65536)
+   * - 13
+     - ``faded``
+   * - 12
+     - ``no_reference``; the phase field is then 0
+   * - 11:8
+     - sub-sweep number ``j``, 0 to 14
+   * - 7:0
+     - bin number ``k``, 0 to 255
+
+A sub-sweep's bins leave in arrival order, ``k = bitrev8(a)`` for ``a`` from 0
+to 255, so its first three bins are 0, 128 and 64 and its last is 255.
+``m_axis_phase_tlast`` marks bin 255. While both engines deliver, their words
+alternate, engine 0's first: on each step that yields a positive bin in both
+engines, engine 0's word for arrival index ``a`` is followed by engine 1's word
+for arrival index ``(a + 128) mod 256``. TLAST therefore marks the end of one
+sub-sweep but does not delimit it, and the host sorts words by the sub-sweep
+field. A sub-sweep that is discarded (see the error cases) gives no words at
+all.
+
+Steps, flush and backpressure
+-----------------------------
+
+Steps
+~~~~~
+
+The engines advance together on a step. A step is a core cycle in which either
+a framed sample enters or a flush step is taken. On a sample step the framer
+gives each engine its frame position and the sample. Engine 0 is at frame
+position ``n mod 512`` for sample ``n`` of the sweep, and engine 1 at
+``(n - 256) mod 512``. A sweep start sets engine 0's position to 0 and engine
+1's to 256, which continues engine 1's count seamlessly when the sweep before
+had exactly 4096 samples.
+
+A frame is kept when all its 512 samples belong to one sweep, its sub-sweep
+number is 0 to 14, and no flush step fell within it. Engine 1's frame that
+starts at sample 3840 would be sub-sweep 15 and is always discarded.
+
+Sweep end and flush
+~~~~~~~~~~~~~~~~~~~
+
+When the 4096th sample of a sweep has been stepped, the framer watches the
+input FIFO for four core cycles. If the next sweep's first sample
+(``tuser = 1``) reaches the head of the FIFO within them, the new sweep simply
+continues, with no flush: 4096 is a multiple of 512, so engine 0's frames stay
+aligned and the new samples push its last bins out. Otherwise the engines
+flush.
+
+Flush steps carry zero samples and are paced at the sample rate by a
+fractional counter. From the cycle after the sweep's last step, an accumulator
+adds 25 in every core cycle; a flush step may be taken in a cycle in which it is
+at least 26, and then takes 26 off. The four cycles of waiting are therefore
+made up by back-to-back steps at the start of the flush, and the last two
+sub-sweeps of a sweep have the same latency as the others. A flush is 546
+steps, enough for both engines' last kept frames to leave the FFT.
+
+A sweep start that arrives while a flush runs waits at the head of the input
+FIFO until the flush has ended, and ``s_axis_adc_tready`` falls once the FIFO
+is full. Samples with ``tuser = 0`` that arrive after a complete sweep are
+dropped as they arrive, flush or not.
+
+Backpressure
+~~~~~~~~~~~~
+
+Units after the FFT carry a valid bit and never stall. A step is taken only
+while the output FIFO has room for every word that the steps so far can still
+produce. When ``m_axis_phase_tready`` is low for long, steps stop, the input
+FIFO fills and ``s_axis_adc_tready`` falls. No sample and no word is dropped.
+
+Throughput and latency
+----------------------
+
+The block takes one sample per core cycle at most, and keeps up with 125 MS/s
+while the output is ready: over any run of back-to-back sweeps, and over sweeps
+separated by gaps longer than a flush, it takes every sample offered (1000 per
+1000). A retrace gap that ends while a flush runs stalls the input. That
+happens when the next sweep start reaches the block between about 4 and 560
+core cycles after the last sample of the sweep before.
+
+Latency is counted in core cycles from the ADC handshake of a sub-sweep's last
+sample to the output handshake of its last bin (bin 255), with the output always
+ready. It is the same for every sub-sweep of a sweep, flushed or not, within two
+cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Stage
+     - Core cycles
+   * - Input FIFO and synchronizers
+     - 5
+   * - Framer and window
+     - 5
+   * - FFT, 510 further steps at 130/125 of a cycle each
+     - 531
+   * - FFT pipeline registers (butterflies and 4 twiddle multipliers)
+     - 30
+   * - CORDIC, 16 iterations with entry and exit registers
+     - 18
+   * - Phase difference and reference read
+     - 4
+   * - Unwrap
+     - 4
+   * - Packer, output FIFO and output register
+     - 4
+   * - Total (limit 650)
+     - 601
+
+The latency figure of the design is ``LATENCY_CYCLES``, given in the interface
+description as measured on the RTL; the testbench holds every sub-sweep to it
+within two cycles, and to the limit of 650.
+
+Control and error cases
+-----------------------
+
+Enable
+~~~~~~
+
+While ``CTRL.ENABLE`` is 0 the framer takes samples from the input FIFO and
+drops them, so the front end is never held off. When ``CTRL.ENABLE`` rises, the
+reference-valid bits are cleared and the framer waits for a sweep start. When
+it falls during a sweep, the sweep ends as a short one. The window tables may
+be written and read only while the engines are idle (``STATUS.BUSY`` is 0).
+
+Sweep lengths
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - First sweep after enable
+     - Every kept sub-sweep goes out with ``no_reference`` set and phase 0.
+       The second sweep has valid references for the sub-sweeps that the
+       first one completed.
+   * - Short sweep: a sweep start, a fall of ``CTRL.ENABLE`` or an ADC reset
+       before the 4096th sample
+     - ``SHORT_SWEEPS`` counts it. The sweep start waits in the FIFO while
+       the engines flush. Sub-sweeps whose 512 samples all arrived go out as
+       usual; the others are discarded, with no word out, and their
+       reference words and valid bits are left as they were.
+   * - Long sweep: samples with ``tuser = 0`` after the 4096th
+     - The extra samples are dropped. ``LONG_SWEEPS`` counts the sweep once and
+       ``DROPPED_SAMPLES`` counts every sample. The sweep's output is that of a
+       normal sweep.
+   * - Samples before the first sweep start
+     - Dropped, not counted.
+   * - Disable and re-enable
+     - Like a short sweep, then like a first sweep.
+
+Resets
+~~~~~~
+
+Each domain has its own active-low reset, and each can be asserted alone.
+
+``core_rst_n`` is asserted asynchronously and released through a
+synchronizer. It clears every register of the core: settings (``CTRL.ENABLE``
+is 0 afterwards), counters, the framer, the engines, the unwrap and packer
+control, and the read side of the input FIFO. The SRAMs keep their contents,
+but nothing read from them is used before it is written again. It also clears
+the write side of the input FIFO at once, so ``s_axis_adc_tready`` is low while
+the core is in reset, and the AXI4-Lite interface, so ``s_axil_awready``,
+``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid``
+are low. ``m_axis_phase_tvalid`` is low. The window tables are kept.
+
+``adc_rst_n`` clears the write side of the input FIFO at once, with
+``s_axis_adc_tready`` low. The read side learns of it through a synchronizer and
+stops before the write side clears its pointer, so no stale entry is read. The
+framer then ends the running sweep as a short one. Settings and tables are
+kept.
+
+``axil_rst_n`` is synchronized to ``core_clk`` on both edges before it clears
+anything, because it would otherwise change register inputs asynchronously
+while the core runs. It takes effect within three core cycles and clears the
+AXI4-Lite interface alone: a transaction in progress is dropped without a
+response, and host writes are blocked while it is held. Settings, counters and
+tables are kept.
+
+After any reset, ``s_axis_adc_tready`` rises only once both sides of the input
+FIFO are out of reset and empty, and the framer waits for a sweep start. In
+``test_mode`` the reset synchronizers pass their reset input straight through.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Registers
+   * - ``core_clk``
+     - port
+     - 7.692 ns
+     - engines, framer, unwrap, packer, register file, FIFO read side
+   * - ``adc_clk``
+     - port, asynchronous
+     - 8.000 ns
+     - input FIFO write side
+   * - ``axil_clk``
+     - ``core_clk`` through a clock gate opened by ``axil_phase``
+     - 15.385 ns
+     - AXI4-Lite interface
+
+The chip's clock controller divides ``core_clk`` by two for the host fabric and
+drives ``axil_phase`` high, on ``core_clk``, in the cycle before each rising
+edge of the divided clock. The block's AXI4-Lite registers are therefore
+clocked on the host's edges, and paths between ``axil_clk`` and ``core_clk`` are
+synchronous.
+
+The modes are ``func`` and ``shift``. Scan is full, with mux-D scan
+flip-flops and clock gates that have a test enable. In ``shift`` both
+``core_clk`` and ``adc_clk`` run at 25 MHz, ``scan_en`` and ``test_mode`` are
+high, every clock gate is open and ``axil_clk`` is ``core_clk`` itself. There
+are 16 chains on ``core_clk`` and one on ``adc_clk``. No chain ends on a
+synchronizer's first stage.
+
+Clock gating and idle power
+---------------------------
+
+Root clock gates sit ahead of each engine, each macro and the shared back end.
+Each gate opens for a step, a valid word in its unit, a host access to its
+table, or, for the packer and its FIFO, a word still to send. Every enable comes
+one cycle ahead from a flip-flop, because the gates see the clock about 2.5 ns
+before the registers. A flush and the drain after it count as load. Idle begins
+once the last word of a sweep has left the block. From then on only the clock
+root, the input FIFO, the framer's state and the register file are clocked,
+and standard-cell power must be at most 15% of that at full load.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Instance
+     - Macro
+     - Use
+   * - ``u_engine*/u_window/u_table``
+     - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - half window; one read per step, host access while idle
+   * - ``u_engine*/u_fft/u_delay256``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - stage 1 delay line; one write and one read per step
+   * - ``u_engine*/u_fft/u_delay128``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - stage 2 delay line, two words per entry; read on even steps, written
+       on odd steps
+   * - ``u_engine*/u_fft/u_delay64``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - stage 3 delay line, 64 of 256 entries
+   * - ``u_engine*/u_phase/u_reference``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - previous sweep's phases; read data captured two cycles after the read
+   * - ``u_unwrap/u_store``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - unwrapped phase per bin; one read and one write per cycle at most
+   * - ``u_packer/u_fifo``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - output FIFO
+
+Each macro sits behind a wrapper (``sram_1p_256x16``, ``sram_2p_256x32``,
+``sram_1p_64x64``, ``sram_1p_512x64``) that ties the BIST inputs off, ties
+``A_DLY`` and ``B_DLY`` to 1, and holds the chip enables low when idle. The
+reference store's read data comes 6.4 ns after its clock at the slow corner, so
+it is captured on the second edge after the read, and the store is not accessed
+in the cycle between. The testbench asserts both conditions.
+
+The late change
+---------------
+
+After netlist freeze, the fade rule changes: a faded bin keeps its old
+reference phase in the packed write-back, and enters the unwrap with zero
+difference, so that its unwrapped phase holds. A missing reference takes
+priority over the new rule: such a bin writes back its new phase and writes
+``U = 0``, faded or not, because its old reference word was never written. The
+base revision prepares for this without a new port, macro or clock. The faded
+flag and the reference-valid flag travel with each bin to both stores' write
+paths, and the old reference word is held in a register until its write-back.
