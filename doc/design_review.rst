@@ -1,0 +1,173 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+reviewers who had no part in it. Each finding below was shown with a failing
+case. The second table holds cases that a later reading of the plan found.
+"Covered by" names the testbench run (``+test=NAME`` of ``tb/meander_tb.sv``),
+the flow stage or the check that shows the case. A row that names a later
+stage says so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - In mid-sweep a sub-sweep's last bin leaves about 602 cycles after its
+       last sample, but the last two sub-sweeps of a sweep were flushed at one
+       step per cycle and left up to 21 cycles early, so a packet builder that
+       timestamps by a fixed offset misdates them.
+     - high
+     - Flush steps are paced at the sample rate (25 in 26 cycles), and the
+       specification gives one latency figure.
+     - ``workload`` checks every sub-sweep's latency against
+       ``LATENCY_CYCLES`` within two cycles and against 650.
+   * - DR-2
+     - The flush after a sweep (about 546 steps) and the drain were counted
+       as idle, so with a 600-cycle retrace the engines were gated for only
+       about 24 cycles.
+     - medium
+     - Flush and drain count as load. Idle starts once the last word has
+       left, and engine 1's gate closes after its own last bin.
+     - ``idle``, and the idle window of ``workload``; the power ratio on the
+       final netlist comes with the first full layout.
+   * - DR-3
+     - With the engines off, a host write to a window table found the table's
+       clock gate closed and was lost. After 300 cycles of output
+       backpressure during a flush, the packer's gate closed with words
+       inside and the output deadlocked.
+     - high
+     - Every gate also opens for a pending host table access, and the
+       packer's gate for any word still to send.
+     - ``tables`` (load and read-back with the engines off) and
+       ``backpressure`` (at least 300 cycles during a flush).
+   * - DR-4
+     - ``adc_rst_n`` alone reset the write pointer, and the core side read
+       stale entries as samples. ``core_rst_n`` alone left the write side
+       accepting transfers. ``axil_rst_n``, cleared asynchronously, could
+       break setup at a core register.
+     - high
+     - Each of the core and ADC resets also resets the other side of the
+       input FIFO through a synchronizer, ``s_axis_adc_tready`` stays low
+       until both sides run, the framer then waits for a sweep start, and
+       ``axil_rst_n`` is synchronized to ``core_clk``.
+     - ``reset_core``, ``reset_adc`` and ``reset_axil``, each in mid-traffic
+       with an access in the first cycle after the reset.
+   * - DR-5
+     - The unwrap store was never cleared, so its words were X in simulation
+       from the second sweep on. A first sweep that ended early left reference
+       words unwritten, which the second sweep used unmarked.
+     - high
+     - A reference-valid bit per sub-sweep, cleared on enable and set on
+       write-back. A bin without a valid reference is marked, and the unwrap
+       writes zero for it without reading.
+     - ``first_sweep`` (a truncated first sweep, then a disable and
+       re-enable); the gate-level runs from random starts come with the
+       netlist sign-off.
+   * - DR-6
+     - The flush after every sweep held ``s_axis_adc_tready`` low for about
+       525 cycles even when the next sweep followed at once, giving 890
+       samples per 1000.
+     - medium
+     - No flush when the next sweep's first sample is waiting, since 4096 is a
+       multiple of 512. Engine 1's frame that straddles two sweeps is
+       discarded.
+     - ``back_to_back`` must report 1000 per 1000 with the normal latency.
+   * - DR-7
+     - At 63% utilization ``u_reference`` at its fixed x ended 1 um past the
+       east core edge, and with one engine the unwrap and FIFO macros fell
+       outside the core.
+     - medium
+     - Macros are placed by query relative to the core's edges and center
+       line.
+     - The floorplan check in CI, seen to fail on a rotated macro, and the
+       early sign-off run on the placed design.
+   * - DR-8
+     - Slow-corner hold into the SRAMs' address and data pins (0.85 to 1.0 ns)
+       exceeded the 0.5 ns from a register beside the pins, and the macro's
+       gated branch lost 0.25 ns to derates: about 660 inputs failed.
+     - medium
+     - Each macro's input registers share its gated clock branch, about one
+       delay cell per driven input is reserved, and hold is repaired at the
+       slow corner as well.
+     - Placed and routed timing at both corners, with the first full layout.
+   * - DR-9
+     - The 64x64 macro's ``VDDARRAY!`` pins cover only 19 um of one edge,
+       which fell between evenly spaced Metal5 straps and was left
+       unconnected.
+     - medium
+     - Macro straps are placed over each macro's supply pin shapes, found by
+       query.
+     - The floorplan check, and the grid and LVS checks of the first full
+       sign-off run.
+   * - DR-10
+     - The locked cell figure of 140,000 allows a netlist of 210,000 cells,
+       twice the plan.
+     - medium
+     - None. The ceiling is deliberate, because synthesis settings alone move
+       the count by half. The planned size stays 105,000.
+     - The cell count by unit at the first synthesis, in ``runs/``.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-11
+     - Back-to-back sweeps at 125 MS/s leave the core's FIFO empty in one cycle
+       of 26. When a sweep boundary meets such a cycle, the next start is "not
+       yet waiting", a flush starts, and the input stalls for about 530 sample
+       times. This happens about once in 25 sweeps, so a short bench passes.
+     - high
+     - The framer waits four cycles for the next sweep start before it
+       flushes. Flush steps are paced from the last sample's step, so the
+       wait is made up by back-to-back steps and the latency stays fixed.
+     - ``back_to_back``, with sweep boundaries placed on an empty FIFO
+       cycle.
+   * - DR-12
+     - After the late change, a bin that is faded in the first sweep keeps an
+       unwritten "old" reference, and the completed write-back marks the
+       sub-sweep valid. In the second sweep the bin's phase is subtracted from
+       garbage.
+     - high
+     - A missing reference takes priority over the fade rule: the new phase is
+       written back and ``U`` is set to 0. The reference-valid flag travels
+       with each bin to both stores' write paths in the base revision.
+     - The late change's own bench run, with fading in the first sweep
+       (written with the change).
+   * - DR-13
+     - A sweep start at sample 3000 reloads the frame counters while engine 1
+       still holds the complete sub-sweep 9 in its FFT, so that sub-sweep's
+       odd bins are wrong. An ADC reset alone in mid-sweep does the same.
+     - high
+     - Every sweep end other than an exact 4096-sample sweep followed at once
+       by the next is a short sweep: the engines flush before the counters
+       reload, complete sub-sweeps are delivered and incomplete ones are
+       discarded. An ADC reset alone ends the sweep the same way.
+     - ``short_long``, ``first_sweep`` and ``reset_adc``.
+   * - DR-14
+     - ``axil_rst_n`` clears AXI4-Lite flip-flops asynchronously while the core
+       captures a setting from them, and ``adc_rst_n`` clears several Gray
+       pointer bits at once while the read side runs.
+     - medium
+     - ``axil_rst_n`` is synchronized to ``core_clk`` on both edges before it
+       clears anything. On ``adc_rst_n`` the read side is stopped through a
+       synchronizer before the write side clears its pointer, which has no
+       asynchronous reset.
+     - ``reset_axil`` and ``reset_adc`` for the outcome; the structure is
+       held by the sign-off crossing check on the netlist.
