@@ -1,0 +1,61 @@
+# Meander-OFDR block build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD := build
+NUM_ENGINES ?= 2
+export PDK_ROOT ?= /opt/pdk
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(RTL),)
+RTL := $(wildcard rtl/*.sv)
+endif
+
+include tools/tools.mk
+
+# Layout flow
+ifneq ($(wildcard flow/flow.mk),)
+include flow/flow.mk
+else
+.PHONY: floorplan place cts route final
+floorplan place cts route final:
+	@echo "flow/flow.mk is not in this checkout, so there is no layout flow to run" >&2
+	@false
+endif
+
+# The flow may name its CI stage, its last netlist and its placed layout
+FLOW_CI_TARGET ?= $(if $(wildcard flow/flow.mk),place)
+FINAL_NETLIST ?= $(SYNTH_NETLIST)
+EARLY_INPUT ?= $(SYNTH_NETLIST)
+
+.PHONY: synth cells equiv ci
+
+synth: $(SYNTH_NETLIST)
+
+# Cell count by unit
+# Engine cells are counted by engine and unit (u_engine0.u_fft), all others by
+# their top-level instance. Cells without a unit in their name count as top.
+# Engine 1 sits in a generate block, whose name is dropped here.
+cells: $(SYNTH_NETLIST)
+	@awk '/^ *(sg13g2_|RM_IHPSG13_)[A-Za-z0-9_]* / { \
+	        name = $$2; sub(/^\\/, "", name); sub(/^g_engine[0-9]+\./, "", name); \
+	        depth = split(name, level, "."); \
+	        unit = (depth == 1) ? "(top)" : level[1]; \
+	        if (unit ~ /^u_engine/ && level[3] != "") unit = unit "." level[2]; \
+	        count[unit]++; total++ } \
+	    END { for (unit in count) printf "%-24s %8d\n", unit, count[unit] | "sort"; \
+	          close("sort"); printf "%-24s %8d\n", "total", total }' $<
+
+equiv: $(SYNTH_NETLIST)
+	$(run_equiv)
+
+# Continuous integration
+CI_SIGNOFF_CHECKS ?= lock,design,bench
+
+ci:
+	signoff run signoff/meander.toml --only $(CI_SIGNOFF_CHECKS)
+	$(MAKE) synth
+	$(if $(FLOW_CI_TARGET),$(MAKE) $(FLOW_CI_TARGET))
+	signoff run signoff/meander.toml --early $(EARLY_INPUT)
+	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_NETLIST) EQUIV_SCAN=$(if $(filter $(SYNTH_NETLIST),$(FINAL_NETLIST)),0,1)
