@@ -3,7 +3,7 @@
 // the one held in its delay line, and the even stages feed a twiddle multiplier.
 // Every register here moves on a step only, so the stage controls and twiddle
 // indexes follow from the input position, and position p reaches the output
-// register at the end of the 519th step after the step that brought it in.
+// register at the end of the 523rd step after the step that brought it in.
 
 module fft (
   input  logic        clk,
@@ -23,14 +23,15 @@ module fft (
 
   // Position lag of each stage's input behind the FFT input. Stage s adds its
   // delay of 256 >> (s - 1) words, and a stage that ends in a register before a
-  // twiddle multiplier adds two more (that register and the multiplier's own).
-  localparam int STAGE3_LAG = 256 + 128 + 2;
+  // twiddle multiplier adds three more (that register and the multiplier's two).
+  localparam int MULTIPLIER_STEPS = 2;
+  localparam int STAGE3_LAG = 256 + 128 + 1 + MULTIPLIER_STEPS;
   localparam int STAGE4_LAG = STAGE3_LAG + 64;
-  localparam int STAGE5_LAG = STAGE4_LAG + 32 + 2;
+  localparam int STAGE5_LAG = STAGE4_LAG + 32 + 1 + MULTIPLIER_STEPS;
   localparam int STAGE6_LAG = STAGE5_LAG + 16;
-  localparam int STAGE7_LAG = STAGE6_LAG + 8 + 2;
+  localparam int STAGE7_LAG = STAGE6_LAG + 8 + 1 + MULTIPLIER_STEPS;
   localparam int STAGE8_LAG = STAGE7_LAG + 4;
-  localparam int STAGE9_LAG = STAGE8_LAG + 2 + 2;
+  localparam int STAGE9_LAG = STAGE8_LAG + 2 + 1 + MULTIPLIER_STEPS;
   localparam int OUTPUT_LAG = STAGE9_LAG + 1 + 1;
 
   // Position that a point lagging by lag will hold on the next step
@@ -151,22 +152,22 @@ module fft (
   logic [31:0] twiddle8;
 
   fft_twiddle_rom #(.POINTS(512)) u_twiddle512 (
-    .index   (next_position(position, STAGE3_LAG - 1)),
+    .index   (next_position(position, STAGE3_LAG - MULTIPLIER_STEPS)),
     .twiddle (twiddle512_next)
   );
 
   fft_twiddle_rom #(.POINTS(128)) u_twiddle128 (
-    .index   (next_position(position, STAGE5_LAG - 1)),
+    .index   (next_position(position, STAGE5_LAG - MULTIPLIER_STEPS)),
     .twiddle (twiddle128_next)
   );
 
   fft_twiddle_rom #(.POINTS(32)) u_twiddle32 (
-    .index   (next_position(position, STAGE7_LAG - 1)),
+    .index   (next_position(position, STAGE7_LAG - MULTIPLIER_STEPS)),
     .twiddle (twiddle32_next)
   );
 
   fft_twiddle_rom #(.POINTS(8)) u_twiddle8 (
-    .index   (next_position(position, STAGE9_LAG - 1)),
+    .index   (next_position(position, STAGE9_LAG - MULTIPLIER_STEPS)),
     .twiddle (twiddle8_next)
   );
 

@@ -1,4 +1,4 @@
-// Twiddle multiplication with Q2.14 rounding, registered before saturation
+// Twiddle multiplication with Q2.14 rounding, two steps from input to output
 
 module fft_twiddle_multiplier (
   input  logic        clk,
@@ -11,28 +11,42 @@ module fft_twiddle_multiplier (
   logic signed [15:0] data_imag;
   logic signed [15:0] twiddle_real;
   logic signed [15:0] twiddle_imag;
-  logic signed [31:0] sum_real;
-  logic signed [31:0] sum_imag;
-  logic signed [17:0] scaled_real;
-  logic signed [17:0] scaled_imag;
-  logic [15:0]        product_real;
-  logic [15:0]        product_imag;
 
   assign data_real = data_word[15:0];
   assign data_imag = data_word[31:16];
   assign twiddle_real = twiddle_word[15:0];
   assign twiddle_imag = twiddle_word[31:16];
 
-  assign sum_real = data_real * twiddle_real - data_imag * twiddle_imag + 32'sd8192;
-  assign sum_imag = data_real * twiddle_imag + data_imag * twiddle_real + 32'sd8192;
+  // Products
+  // A twiddle part never exceeds 16384 in magnitude, so every product fits
+  // in 31 bits, -32768 * -16384 included.
+  logic signed [30:0] real_by_real;
+  logic signed [30:0] imag_by_imag;
+  logic signed [30:0] real_by_imag;
+  logic signed [30:0] imag_by_real;
 
-  // Only bits 31:14 survive the shift, so only they are stored
   always_ff @(posedge clk) begin
-    scaled_real <= sum_real[31:14];
-    scaled_imag <= sum_imag[31:14];
+    real_by_real <= 31'(data_real * twiddle_real);
+    imag_by_imag <= 31'(data_imag * twiddle_imag);
+    real_by_imag <= 31'(data_real * twiddle_imag);
+    imag_by_real <= 31'(data_imag * twiddle_real);
   end
 
+  // Sums with rounding
+  logic signed [31:0] sum_real;
+  logic signed [31:0] sum_imag;
+  logic signed [17:0] scaled_real;
+  logic signed [17:0] scaled_imag;
+
+  assign sum_real = 32'(real_by_real) - 32'(imag_by_imag) + 32'sd8192;
+  assign sum_imag = 32'(real_by_imag) + 32'(imag_by_real) + 32'sd8192;
+  assign scaled_real = sum_real[31:14];
+  assign scaled_imag = sum_imag[31:14];
+
   // Saturation
+  logic [15:0] product_real;
+  logic [15:0] product_imag;
+
   always_comb begin
     if (scaled_real > 18'sd32767) begin
       product_real = 16'h7FFF;
@@ -53,6 +67,8 @@ module fft_twiddle_multiplier (
     end
   end
 
-  assign product_word = {product_imag, product_real};
+  always_ff @(posedge clk) begin
+    product_word <= {product_imag, product_real};
+  end
 
 endmodule

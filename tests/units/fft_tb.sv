@@ -5,7 +5,7 @@
 module fft_tb;
 
   localparam int FRAMES = 11;
-  localparam int LATENCY_STEPS = 519;
+  localparam int LATENCY_STEPS = 523;
   localparam int FLUSH_STEPS = 546;
   localparam int TWIDDLE_LINES = 680;
 
