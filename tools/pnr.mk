@@ -1,2 +1,0 @@
-# Place and route tool for the layout flow
-OPENROAD_EXE = $(shell command -v laypnr)
