@@ -1,0 +1,79 @@
+# Layout flow from the synthesized netlist through placement
+
+FLOW_BUILD ?= build/flow
+FLOW_NETLIST ?= build/synth/meander.v
+FLOW_SDC ?= constraints/meander.sdc
+FLOW_THREADS ?= 4
+OPENROAD_EXE ?= $(shell command -v openroad)
+OPENROAD ?= openroad
+
+flow_results = $(CURDIR)/$(FLOW_BUILD)/results/ihp-sg13g2/meander/base
+flow_platform = $(FLOW_HOME)/platforms/ihp-sg13g2
+flow_srams = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+flow_lefs = $(flow_platform)/lef/sg13g2_tech.lef $(flow_platform)/lef/sg13g2_stdcell.lef \
+            $(wildcard $(flow_srams)/RM_IHPSG13_1P_256x16_c2_bm_bist.lef \
+                       $(flow_srams)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+                       $(flow_srams)/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
+                       $(flow_srams)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef)
+
+# The netlist comes from our own synthesis, so the flow must never rebuild
+# its synthesis results. Make is told they are up to date, and a new netlist,
+# constraint or flow script clears the results by hand instead.
+flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+    WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
+    FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) \
+    FLOW_SDC=$(abspath $(FLOW_SDC)) \
+    NUM_CORES=$(FLOW_THREADS) \
+    OPENROAD_EXE=$(OPENROAD_EXE) \
+    -o $(flow_results)/1_2_yosys.v \
+    -o $(flow_results)/1_2_yosys.sdc
+
+$(flow_results)/1_2_yosys.v: $(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk $(wildcard flow/*.tcl)
+	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects
+	mkdir -p $(flow_results)
+	cp $(FLOW_NETLIST) $@
+	cp $(FLOW_SDC) $(flow_results)/1_2_yosys.sdc
+
+# Continuous integration places the design, checks it and runs the early
+# sign-off checks on the placed layout
+FLOW_CI_TARGET ?= place check-floorplan
+EARLY_INPUT ?= $(flow_results)/3_place.def
+
+.PHONY: floorplan place check-floorplan check-floorplan-bad floorplan-image
+
+floorplan: $(flow_results)/1_2_yosys.v
+	$(flow_make) floorplan
+
+place: floorplan
+	$(flow_make) place
+
+# The open viewer and the check read DEF, not the flow's database
+$(flow_results)/%.def: $(flow_results)/%.odb
+	ODB_FILE=$< DEF_FILE=$@ $(OPENROAD_EXE) -no_init -exit $(FLOW_HOME)/scripts/write_def.tcl
+
+check-floorplan: $(flow_results)/2_floorplan.def $(flow_results)/3_place.def
+	for def in $^; do \
+	    DEF_FILE=$$def \
+	    SCAN_CHAINS_FILE=$(flow_results)/scan_chains.tsv \
+	    FLOW_CONFIG=flow/config.mk \
+	    LEF_FILES="$(flow_lefs)" \
+	    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl || exit 1; \
+	done
+
+# The check must fail on a layout with the unwrap store turned to R90
+check-floorplan-bad: $(flow_results)/3_place.def
+	python3 tests/cases/floorplan_bad/rotate_macro.py $< $(FLOW_BUILD)/floorplan_bad.def u_unwrap.u_store.u_macro
+	! DEF_FILE=$(FLOW_BUILD)/floorplan_bad.def \
+	    SCAN_CHAINS_FILE=$(flow_results)/scan_chains.tsv \
+	    FLOW_CONFIG=flow/config.mk \
+	    LEF_FILES="$(flow_lefs)" \
+	    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+floorplan-image: $(flow_results)/3_place.def
+	printf '%s\n' \
+	    'foreach lef {$(flow_lefs)} { read_lef $$lef }' \
+	    'read_def $<' \
+	    'save_image -width 1600 $(CURDIR)/$(FLOW_BUILD)/meander_place.png' \
+	    >$(FLOW_BUILD)/image.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(FLOW_BUILD)/image.tcl

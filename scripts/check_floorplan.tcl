@@ -1,0 +1,400 @@
+# Floorplan and scan targets on a floorplan or placed DEF
+
+foreach lef $::env(LEF_FILES) {
+    read_lef $lef
+}
+read_def $::env(DEF_FILE)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set failures 0
+
+proc fail {message} {
+    global failures
+    puts "FAIL $message"
+    incr failures
+}
+
+# Flow settings
+set settings [dict create]
+set config [open $::env(FLOW_CONFIG)]
+while {[gets $config line] >= 0} {
+    if {[regexp {^export\s+(\w+)\s*:?=\s*(.*?)\s*$} $line -> name value]} {
+        dict set settings $name $value
+    }
+}
+close $config
+set halo [expr {round([lindex [dict get $settings MACRO_PLACE_HALO] 0] * $dbu)}]
+
+# Routing layers
+set metals {Metal1 Metal2 Metal3 Metal4 Metal5}
+foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+    if {[lsearch $metals [dict get $settings $name]] < 0} {
+        fail "$name is [dict get $settings $name], outside Metal1 to Metal5"
+    }
+}
+if {[dict get $settings MAX_ROUTING_LAYER] ne "Metal5"} {
+    fail "signals stop at [dict get $settings MAX_ROUTING_LAYER], not Metal5"
+}
+foreach port [$block getBTerms] {
+    foreach pin [$port getBPins] {
+        foreach box [$pin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            set supply [expr {[$port getSigType] in {POWER GROUND}}]
+            if {($supply && $layer ne "TopMetal1") || (!$supply && [lsearch $metals $layer] < 0)} {
+                fail "pin [$port getName] on $layer"
+            }
+        }
+    }
+}
+foreach net [$block getNets] {
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal2"} {
+                fail "supply wire of [$net getName] on TopMetal2"
+                break
+            }
+        }
+    }
+}
+
+# Macros
+# Each lies in the core in R0 or MX, overlaps no other, and faces its pins
+# (on the lower edge of the cell) into a strip as deep as the halo that is
+# inside the core and free of other macros.
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set orient [$inst getOrient]
+    if {$orient ni {R0 MX}} {
+        fail "$name is $orient, not R0 or MX"
+        continue
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        fail "$name leaves the core"
+    }
+    if {$orient eq "R0"} {
+        set front [list [$box xMin] [expr {[$box yMin] - $halo}] [$box xMax] [$box yMin]]
+    } else {
+        set front [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $halo}]]
+    }
+    lassign $front x0 y0 x1 y1
+    if {$y0 < [$core yMin] || $y1 > [$core yMax]} {
+        fail "$name faces its pins to the core edge"
+    }
+    foreach other $macros {
+        if {$other eq $inst} {
+            continue
+        }
+        set other_box [$other getBBox]
+        if {[$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin] &&
+            [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+            fail "$name overlaps [$other getName]"
+        }
+        if {[$other_box xMin] < $x1 && [$other_box xMax] > $x0 &&
+            [$other_box yMin] < $y1 && [$other_box yMax] > $y0} {
+            fail "$name faces its pins to [$other getName]"
+        }
+    }
+}
+
+# SRAM supply
+# Every Metal4 shape of VDD!, VDDARRAY! and VSS! needs a via up to the
+# macro straps. A narrow band missed by the straps shows here.
+foreach inst $macros {
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {$pin ni {VDD! VDDARRAY! VSS!}} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            fail "[$inst getName] $pin is not connected"
+            continue
+        }
+        set vias {}
+        foreach wire [$net getSWires] {
+            foreach box [$wire getWires] {
+                if {![$box isVia]} {
+                    continue
+                }
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                if {[[$via getBottomLayer] getName] eq "Metal4"} {
+                    lappend vias [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+        set missed 0
+        foreach geometry [$iterm getGeometries] {
+            set shape [lindex $geometry 1]
+            set found 0
+            foreach via $vias {
+                lassign $via x0 y0 x1 y1
+                if {$x0 >= [$shape xMin] && $x1 <= [$shape xMax] && $y0 >= [$shape yMin] && $y1 <= [$shape yMax]} {
+                    set found 1
+                    break
+                }
+            }
+            if {!$found} {
+                incr missed
+            }
+        }
+        if {$missed > 0} {
+            fail "[$inst getName] $pin: $missed shapes without a strap"
+        }
+    }
+}
+
+# Standard cells
+set cells {}
+set placed 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        lappend cells $inst
+        if {[$inst isPlaced]} {
+            incr placed
+        }
+    }
+}
+
+if {$placed == 0} {
+    # Utilization at the floorplan, scan flops and macros counted
+    set area 0.0
+    foreach inst [concat $cells $macros] {
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+    set core_area [expr {double([$core dx]) * [$core dy]}]
+    set utilization [expr {100.0 * $area / $core_area}]
+    set target [dict get $settings CORE_UTILIZATION]
+    puts [format "Utilization %.1f%%, target %s%%" $utilization $target]
+    if {abs($utilization - $target) > 1.0} {
+        fail [format "utilization %.1f%% is off the target of %s%%" $utilization $target]
+    }
+    set ratio [expr {double([$core dx]) / [$core dy]}]
+    if {abs($ratio - 1.5) > 0.02} {
+        fail [format "core is %.3f:1, not 3:2" $ratio]
+    }
+} else {
+    # Keep-outs
+    # No cell may sit in a macro's halo.
+    foreach inst $macros {
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - $halo}]
+        set y0 [expr {[$box yMin] - $halo}]
+        set x1 [expr {[$box xMax] + $halo}]
+        set y1 [expr {[$box yMax] + $halo}]
+        set inside 0
+        foreach cell $cells {
+            set cell_box [$cell getBBox]
+            if {[$cell_box xMin] < $x1 && [$cell_box xMax] > $x0 &&
+                [$cell_box yMin] < $y1 && [$cell_box yMax] > $y0} {
+                incr inside
+            }
+        }
+        if {$inside > 0} {
+            fail "$inside cells inside the halo of [$inst getName]"
+        }
+    }
+
+    # Pin edges by interface
+    set edges {
+        s_axis_adc_* west
+        m_axis_phase_* east
+        s_axil_* north
+        *_clk north
+        *_rst_n north
+        axil_phase north
+        scan_* south
+        test_mode south
+    }
+    set die [$block getDieArea]
+    foreach port [$block getBTerms] {
+        set name [$port getName]
+        if {[$port getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set edge ""
+        foreach {pattern side} $edges {
+            if {[string match $pattern $name]} {
+                set edge $side
+                break
+            }
+        }
+        if {$edge eq ""} {
+            fail "port $name has no edge"
+            continue
+        }
+        set box [$port getBBox]
+        set actual [dict get {
+            west xMin east xMax south yMin north yMax
+        } $edge]
+        set touching [expr {[$box $actual] == [$die $actual]}]
+        if {!$touching} {
+            fail "port $name is not on the $edge edge"
+        }
+    }
+
+    # Scan chains
+    # The list names each chain's flops from scan input to output. Every
+    # flop's clock is traced to a port, and every scan input to the element
+    # before it, through buffers and lockup latches. Repair may add inverter
+    # pairs, but an odd count would leave the list wrong for the shift test.
+    proc driver_of {net} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                return $iterm
+            }
+        }
+        return ""
+    }
+
+    proc clock_port {net} {
+        while {1} {
+            set ports [$net getBTerms]
+            if {[llength $ports] > 0} {
+                return [[lindex $ports 0] getName]
+            }
+            set driver [driver_of $net]
+            if {$driver eq ""} {
+                return ""
+            }
+            set inst [$driver getInst]
+            set cell [[$inst getMaster] getName]
+            if {[string match sg13g2_*lgcp* $cell]} {
+                set net [[$inst findITerm CLK] getNet]
+            } elseif {[regexp {^sg13g2_(buf|inv)_} $cell]} {
+                set net [[$inst findITerm A] getNet]
+            } else {
+                return ""
+            }
+        }
+    }
+
+    proc scan_source {net} {
+        set inversions 0
+        while {1} {
+            foreach port [$net getBTerms] {
+                if {[$port getIoType] eq "INPUT"} {
+                    return [list [$port getName] [expr {$inversions % 2}]]
+                }
+            }
+            set driver [driver_of $net]
+            if {$driver eq ""} {
+                return [list "" $inversions]
+            }
+            set inst [$driver getInst]
+            set cell [[$inst getMaster] getName]
+            if {[string match sg13g2_buf_* $cell]} {
+                set net [[$inst findITerm A] getNet]
+            } elseif {[string match sg13g2_inv_* $cell]} {
+                set net [[$inst findITerm A] getNet]
+                incr inversions
+            } elseif {[string match sg13g2_dllrq_* $cell]} {
+                set net [[$inst findITerm D] getNet]
+            } else {
+                return [list [$inst getName] [expr {$inversions % 2}]]
+            }
+        }
+    }
+
+    set chains [dict create]
+    set listing [open $::env(SCAN_CHAINS_FILE)]
+    gets $listing
+    while {[gets $listing line] >= 0} {
+        lassign [split $line \t] chain clock position instance cell
+        if {$position ne "-"} {
+            dict lappend chains $chain [list $clock $instance]
+        }
+    }
+    close $listing
+
+    if {[dict size $chains] != 17} {
+        fail "[dict size $chains] scan chains, not 17"
+    }
+    set lengths {}
+    dict for {chain flops} $chains {
+        set expected [expr {$chain == 16 ? "adc_clk" : "core_clk"}]
+        set previous "scan_in\[$chain\]"
+        foreach item $flops {
+            lassign $item clock name
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                fail "chain $chain: $name is missing"
+                break
+            }
+            if {$clock ne $expected || [clock_port [[$inst findITerm CLK] getNet]] ne $expected} {
+                fail "chain $chain: $name is not on $expected"
+            }
+            set scan_in [[$inst findITerm SCD] getNet]
+            if {$scan_in eq "NULL" || [scan_source $scan_in] ne [list $previous 0]} {
+                fail "chain $chain: $name does not follow $previous"
+            }
+            set previous $name
+        }
+        if {[string match *first_stage* $previous]} {
+            fail "chain $chain ends on the synchronizer stage $previous"
+        }
+        set scan_out [$block findBTerm "scan_out\[$chain\]"]
+        if {[scan_source [$scan_out getNet]] ne [list $previous 0]} {
+            fail "chain $chain: scan_out\[$chain\] is not driven by $previous"
+        }
+        if {$chain != 16} {
+            lappend lengths [llength $flops]
+        }
+    }
+    # Scan enable tree, at most eight pins on any of its nets
+    set nets [list [[$block findBTerm scan_en] getNet]]
+    set enables 0
+    while {[llength $nets] > 0} {
+        set next {}
+        foreach net $nets {
+            set loads 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                incr loads
+                set inst [$iterm getInst]
+                set cell [[$inst getMaster] getName]
+                if {[string match sg13g2_buf_* $cell]} {
+                    lappend next [[$inst findITerm X] getNet]
+                } elseif {[string match sg13g2_inv_* $cell]} {
+                    lappend next [[$inst findITerm Y] getNet]
+                } elseif {[[$iterm getMTerm] getName] eq "SCE"} {
+                    incr enables
+                }
+            }
+            if {$loads > 8} {
+                fail "scan enable net [$net getName] drives $loads pins"
+            }
+        }
+        set nets $next
+    }
+    set flops [llength [join [dict values $chains]]]
+    if {$enables < $flops} {
+        fail "scan enable reaches $enables of $flops chain flops"
+    }
+
+    set lengths [lsort -integer $lengths]
+    if {[lindex $lengths end] - [lindex $lengths 0] > 1} {
+        fail "core_clk chains range from [lindex $lengths 0] to [lindex $lengths end] flops"
+    }
+}
+
+if {$failures > 0} {
+    puts "$failures floorplan checks failed"
+    exit 1
+}
+puts "Floorplan checks passed"
