@@ -149,20 +149,43 @@ module unwrap (
 
   // Update
 
+  // The new word's low half is the difference itself, so only the turn count
+  // needs arithmetic. We take the wrap direction from the sign and borrow of
+  // one 16-bit subtraction and pick a precomputed turn count, which keeps the
+  // path to the store's write register short.
   logic        current_valid;
   logic        current_faded;
   logic        current_reference_valid;
-  logic [15:0] step;
+  logic [16:0] low_difference;
+  logic        step_negative;
+  logic        borrow;
+  logic [15:0] turns_up;
+  logic [15:0] turns_down;
+  logic [15:0] turns;
   logic [31:0] updated;
 
   assign current_valid = stage_valid[2];
   assign current_faded = stage[2].faded;
   assign current_reference_valid = stage[2].reference_valid;
-  assign step = stage[2].difference - stored[15:0];
+  assign low_difference = {1'b0, stage[2].difference} - {1'b0, stored[15:0]};
+  assign step_negative = low_difference[15];
+  assign borrow = low_difference[16];
+  assign turns_up = stored[31:16] + 16'd1;
+  assign turns_down = stored[31:16] - 16'd1;
+
+  always_comb begin
+    if (!step_negative && borrow) begin
+      turns = turns_up;
+    end else if (step_negative && !borrow) begin
+      turns = turns_down;
+    end else begin
+      turns = stored[31:16];
+    end
+  end
 
   always_comb begin
     if (current_reference_valid) begin
-      updated = stored + {{16{step[15]}}, step};
+      updated = {turns, stage[2].difference};
     end else begin
       updated = 32'd0;
     end
