@@ -24,11 +24,13 @@ set_clock_uncertainty -hold 0.050 [get_clocks axil_clk]
 
 # Test pins
 # Hold scan and the reset bypass off. The layout flow sets FREE_TEST_PINS to
-# leave them free, so that its repair also covers the shift paths.
+# leave scan_en free, so that its hold repair also covers the shift paths.
+# test_mode stays held there, because it only opens gates and bypasses reset
+# synchronizers, which moves no clock arrival.
 if {![info exists ::env(FREE_TEST_PINS)] || !$::env(FREE_TEST_PINS)} {
     set_case_analysis 0 [get_ports scan_en]
-    set_case_analysis 0 [get_ports test_mode]
 }
+set_case_analysis 0 [get_ports test_mode]
 
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -84,8 +86,6 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 set_input_delay {*}$core_outside -max $core_budget [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en test_mode}]
-set_input_delay {*}$adc_outside -max $adc_budget -add_delay [get_ports {scan_en test_mode}]
-set_input_delay {*}$adc_outside -min 0.0 -add_delay [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_outside -max $core_budget [get_ports $core_scan_in]
 set_input_delay {*}$core_outside -min 0.0 [get_ports $core_scan_in]
 set_input_delay {*}$adc_outside -max $adc_budget [get_ports {scan_in[16]}]
