@@ -62,7 +62,17 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/workload",
+      "tests/cases/back_to_back",
+      "tests/cases/idle",
+      "tests/cases/reset_core",
+      "tests/cases/reset_adc",
+      "tests/cases/reset_axil",
+      "tests/cases/backpressure",
+      "tests/cases/tables",
+      "tests/cases/first_sweep",
+      "tests/cases/short_long",
+      "tests/cases/fade"
     ],
     "seconds": 40,
     "plusargs": [
@@ -77,7 +87,8 @@
       "+test=first_sweep",
       "+test=short_long",
       "+test=fade"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/meander_model.py",

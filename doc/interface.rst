@@ -291,6 +291,8 @@ Latency
 -------
 
 From the ADC handshake of a sub-sweep's last sample to the output handshake of
-its bin 255, with ``m_axis_phase_tready`` high: ``LATENCY_CYCLES`` core cycles,
-within two, for every kept sub-sweep. ``LATENCY_CYCLES`` is fixed when the RTL
-has been measured.
+its bin 255, with ``m_axis_phase_tready`` high: ``LATENCY_CYCLES`` = 584 core
+cycles, within two, for every kept sub-sweep. Most sub-sweeps take 582 or 583
+cycles. Sub-sweep 12 takes 586, because its last FFT steps fall in the first
+cycles of a flush, while the framer is still making up the four cycles it
+waited for the next sweep start.

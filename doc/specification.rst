@@ -353,36 +353,47 @@ core cycles after the last sample of the sweep before.
 Latency is counted in core cycles from the ADC handshake of a sub-sweep's last
 sample to the output handshake of its last bin (bin 255), with the output always
 ready. It is the same for every sub-sweep of a sweep, flushed or not, within two
-cycles.
+cycles of the design's figure ``LATENCY_CYCLES``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 52 24 24
 
    * - Stage
-     - Core cycles
-   * - Input FIFO and synchronizers
+     - Plan estimate
+     - Design
+   * - Input FIFO and synchronizers, to the framer's pop
      - 5
-   * - Framer and window
+     - 4 to 5
+   * - Framer and window (1 cycle and 4 steps)
+     - 5
      - 5
    * - FFT, 510 further steps at 130/125 of a cycle each
      - 531
-   * - FFT pipeline registers (butterflies and 4 twiddle multipliers)
+     - 531
+   * - FFT pipeline registers (13 steps)
      - 30
+     - 14
    * - CORDIC, 16 iterations with entry and exit registers
      - 18
+     - 19
    * - Phase difference and reference read
      - 4
-   * - Unwrap
+     - 0 (read ahead)
+   * - Unwrap (engine 1 one cycle more)
      - 4
+     - 5
    * - Packer, output FIFO and output register
      - 4
-   * - Total (limit 650)
+     - 5
+   * - Total, mid-sweep (limit 650)
      - 601
+     - 582 to 583
 
 The latency figure of the design is ``LATENCY_CYCLES``, given in the interface
-description as measured on the RTL; the testbench holds every sub-sweep to it
-within two cycles, and to the limit of 650.
+description as measured on the RTL (584 cycles, below the estimate above); the
+testbench holds every sub-sweep to it within two cycles, and to the limit of
+650.
 
 Control and error cases
 -----------------------
@@ -542,7 +553,8 @@ Each macro sits behind a wrapper (``sram_1p_256x16``, ``sram_2p_256x32``,
 ``A_DLY`` and ``B_DLY`` to 1, and holds the chip enables low when idle. The
 reference store's read data comes 6.4 ns after its clock at the slow corner, so
 it is captured on the second edge after the read, and the store is not accessed
-in the cycle between. The testbench asserts both conditions.
+in the cycle between. Assertions in the phase unit check both conditions in
+every simulation.
 
 The late change
 ---------------
