@@ -216,6 +216,13 @@ def back_to_back():
     case.sweep(first)
     case.sweep(case.beat(SWEEP_LENGTH))
     case.sweep(case.beat(SWEEP_LENGTH))
+
+    # One idle ADC cycle leaves the core's FIFO empty for two or three cycles
+    # at the boundary, which must not start a flush.
+    case.gap(1)
+    case.sweep(case.beat(SWEEP_LENGTH))
+    case.gap(1)
+    case.sweep(case.beat(SWEEP_LENGTH))
     return case
 
 
