@@ -51,9 +51,10 @@ equiv: $(SYNTH_NETLIST)
 	$(run_equiv)
 
 # Continuous integration
-CI_SIGNOFF_CHECKS ?= lock,design,bench
+CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
 
 ci:
+	python3 model/test_model.py
 	signoff run signoff/meander.toml --only $(CI_SIGNOFF_CHECKS)
 	$(MAKE) synth
 	$(if $(FLOW_CI_TARGET),$(MAKE) $(FLOW_CI_TARGET))
