@@ -556,6 +556,74 @@ it is captured on the second edge after the read, and the store is not accessed
 in the cycle between. Assertions in the phase unit check both conditions in
 every simulation.
 
+Timing budgets
+--------------
+
+Every path gets the 7.692 ns period at the slow corner (1.08 V, 125 C), less
+0.231 ns of setup uncertainty and 5% derates, early and late. That leaves
+about 7.09 ns for a path between two registers of one clock branch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Path
+     - Budget
+     - Rule
+   * - SRAM read data, 5.0 to 5.3 ns clock to output (5.6 ns derated)
+     - about 1.5 ns
+     - straight into a register beside the macro's pins
+   * - Reference store read data, 6.4 ns (6.7 ns derated)
+     - two cycles
+     - captured on the second edge after the read; the store is idle in
+       between
+   * - Root clock gate enable
+     - about 4.5 ns
+     - the gate sees the clock about 2.5 ns before the registers, so each
+       enable comes straight from a flip-flop, or an OR of two
+   * - SRAM address and data hold, 0.85 to 1.0 ns at the slow corner
+     - one delay cell per input
+     - each macro's input registers sit on the macro's own gated branch, so
+       their clock path shares no derated segment with the macro's
+   * - Clock tree of ``core_clk``
+     - 3.0 ns insertion, 0.6 ns skew
+     - counted over every register and macro clock pin at the slow corner
+
+Size
+----
+
+The plan estimated 105,000 cells. The first synthesis at full size gave the
+figures below, counted before scan replacement. ``NUM_ENGINES`` stays at 2,
+because one engine gives about 40,000 cells, further from the plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Plan
+     - Synthesis
+   * - Window, each engine
+     - 2,000
+     - 1,262
+   * - FFT, each engine
+     - 33,000
+     - 27,509
+   * - Phase unit, each engine
+     - 12,000
+     - 7,560
+   * - Input FIFO, framer, unwrap, packer, register file, clock and reset
+       control
+     - 11,000
+     - 4,810
+   * - Total with two engines
+     - 105,000
+     - 77,472
+
+The phase unit is the furthest below its row, because the 16-iteration CORDIC
+at 20 bits takes about 5,500 cells. The shared units are small because both of
+their large stores are SRAMs. The floorplan (*Floorplan*, "Core size") derives
+the outline from these areas.
+
 The late change
 ---------------
 
