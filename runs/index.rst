@@ -1,0 +1,62 @@
+Runs
+====
+
+Each row is one run of the flow on the full block. Slacks are setup slack on
+``core_clk`` at the slow corner unless noted. A record of each run that
+decided something is listed beside its row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (mm2)
+     - Record
+   * - R01
+     - 3b09aa1
+     - synthesis
+     - -0.91 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1.12
+     - :doc:`r01_first_synthesis`
+   * - R02
+     - 5fc75e6
+     - placement
+     - +0.34 (260 um channel)
+     - 0
+     - not repaired
+     - n/a
+     - n/a
+     - 1.33
+     - :doc:`r02_channel_width`
+   * - R03
+     - e621146
+     - synthesis
+     - -0.65 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1.18
+     - :doc:`r03_twiddle_register`
+   * - R04
+     - 3c46960
+     - placement
+     - +0.53
+     - 0
+     - not repaired
+     - n/a
+     - n/a
+     - 1.40
+     - :doc:`r04_first_placement`
+
+The layout picture of the latest placement is ``floorplan.png``.
