@@ -9,6 +9,17 @@ SLOW_LIBERTY := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.li
 # The layout flow runs on laypnr, which takes OpenROAD's commands and scripts
 OPENROAD_EXE ?= $(shell command -v laypnr)
 
+# Clock tree
+# laypnr's tree builder trades skew for setup slack unless -max_skew bounds
+# it, and unbounded it clocked the SRAMs up to 0.8 ns ahead of the
+# registers. The bound of 0.25 ns includes its reserve for routing and
+# leaves the routed tree under 0.4 ns with the SRAM clock pins counted. The
+# builder spaces its own buffers (CTS-0916), and with the flow's distance of
+# 100 um the tree was 27 to 40 levels deep. CTS_ARGS replaces the flow's own
+# tree flags, so the cluster size of 8 that the kit's fanout limit needs is
+# given again.
+FLOW_TOOL_SETTINGS = CTS_ARGS="-sink_clustering_size 8 -max_skew 0.25"
+
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/meander.v
 
@@ -42,3 +53,20 @@ define run_equiv
 	    tools/equiv.yaml > $(BUILD)/equiv/job.yaml
 	cd $(EQUIV_ROOT) && eqcheck --config equiv/job.yaml
 endef
+
+# ---------------------------------------------------------------------------
+# Project checks (scripts/checks.mk): simulator runs and power analysis
+
+# Netlists run on the kit's cell models with their specify blocks off, and
+# every run starts four-state from unknown values.
+check_sim = poppy sim --threads 4 --seed 1 -f $(1) --top $(2)
+check_sim_netlist = $(check_sim) -nospecify
+
+# Activity of the bench's dut from one time to another, in ps, as SAIF. The
+# run ends at the second time with exit code 1, so the recipe ignores its exit
+# code and the power script checks the file's duration instead.
+check_sim_activity = --activity $(1) --activity-scope meander_tb.dut --activity-from $(2) -timeout $(3)
+
+# Power is reported by laypnr, which gives a flop's clock-pin energy as the
+# Liberty tables have it. OpenSTA 3.1.0 gave twice that on the same files.
+POWER_ANALYSIS = laypnr -no_init -threads 4 -exit
