@@ -13,6 +13,7 @@ RTL := $(wildcard rtl/*.sv)
 endif
 
 include tools/tools.mk
+include scripts/checks.mk
 
 # Layout flow
 ifneq ($(wildcard flow/flow.mk),)

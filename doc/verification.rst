@@ -1,0 +1,173 @@
+Verification
+============
+
+Project checks
+--------------
+
+Sign-off runs the testbench on the RTL and on the netlists, but it never
+shifts the scan chains, it starts its netlist runs from random values rather
+than unknown ones, and its power figure is not split into load and idle.
+Three checks of our own cover the rest. Each has a make target, and a ``-bad`` target that
+feeds it a broken input and passes only if the check then fails. The
+simulator and the power tool that they call are set in ``tools/``.
+
+Scan shift
+~~~~~~~~~~
+
+In shift mode (``scan_en`` and ``test_mode`` high, all three resets released)
+every clock gate is open and every reset synchronizer is bypassed, so each
+chain is a plain shift register from ``scan_in[i]`` to ``scan_out[i]``. The
+testbench ``tests/scan/scan_shift_tb.sv`` runs both clocks at 25 MHz and shifts
+a pseudo-random pattern into all 17 chains at once, chain 16 on ``adc_clk``.
+Once a chain of N flops has taken N bits, every further bit must come out of
+``scan_out`` exactly N edges after it went in. We check 512 bits per chain,
+so a chain that is shorter, longer, broken or inverting fails.
+
+The lengths come from the chain list that the scan script writes
+(``scan_chains.tsv``). Before the run, ``scripts/scan_shift.py`` holds that
+list against the netlist: 17 chains, chain 16 alone on ``adc_clk``, positions
+without gaps, and every listed flop present as a scan flop. Lockup latches
+are listed without a position and add no bit.
+
+::
+
+   make scan-shift NETLIST=path/to/netlist.v CHAINS=path/to/scan_chains.tsv
+
+``NETLIST`` and ``CHAINS`` default to the layout flow's ``6_final.v`` and
+``scan_chains.tsv``. ``make scan-shift-bad`` makes a copy of the netlist in
+which the flops at positions 100 and 300 of chain 5 take each other's scan
+input (``tests/cases/scan_bad/swap_scan_inputs.py``), which cuts 200 flops out
+of that chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Result
+     - Run time
+   * - routed (``6_final.v``), 11,207 flops, 680 or 681 per ``core_clk``
+       chain and 318 on ``adc_clk``
+     - pass, 512 bits per chain
+     - 1.4 s
+   * - placed (from ``3_place.def``), same chains
+     - pass
+     - 1.4 s
+   * - routed, chain 5 broken
+     - fail: chain 5 differs in 264 of 512 bits, the other 16 pass
+     - 1.4 s
+
+Four-state reset
+~~~~~~~~~~~~~~~~
+
+``tests/four_state/reset_tb.sv`` starts the block with every register unknown
+and holds the three resets low for 12 core cycles, with both clocks and
+``axil_phase`` running, then releases them together. From the fourth cycle of
+the reset on, at every falling edge of ``core_clk``, no control output may be
+X or Z: ``s_axis_adc_tready``, ``m_axis_phase_tvalid``, ``m_axis_phase_tlast``,
+``s_axil_awready``, ``s_axil_wready``, ``s_axil_bvalid``, ``s_axil_arready`` and
+``s_axil_rvalid``. After 400 idle cycles ``s_axis_adc_tready`` must be high.
+The bench then reads ``ID``, ``STATUS`` and ``CTRL``, writes ``FADE_FLOOR`` and
+reads it back, and idles for 100 more cycles. Read data and responses must be
+known, and ``ID`` must read 0x4F464452. ``scan_out`` is not checked, because it
+only carries chain data in shift mode.
+
+The simulator runs four-state. A netlist runs on the kit's Verilog cell and
+SRAM models with their specify blocks off.
+
+::
+
+   make four-state                            # RTL
+   make four-state NETLIST=path/to/netlist.v
+
+``make four-state-bad`` runs the RTL with a copy of ``rtl/registers.sv`` in
+which ``s_axil_bvalid`` has lost its reset
+(``tests/cases/four_state_bad/drop_reset.py``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Result
+     - Run time
+   * - RTL
+     - pass, 558 falling edges checked
+     - 0.2 s
+   * - placed netlist
+     - pass
+     - 0.3 s
+   * - routed netlist (``6_final.v``)
+     - pass
+     - 0.3 s
+   * - RTL without the reset of ``s_axil_bvalid``
+     - fail: ``s_axil_bvalid`` is X at the first checked edge (30.8 ns)
+     - 0.2 s
+
+Idle power
+~~~~~~~~~~
+
+With the input paused for the laser retrace, standard-cell power must be at
+most 15% of that at full load. Both windows are the testbench's own, from its
+``workload`` run. The load window runs from the handshake of sample 1,024 to
+that of sample 3,072 of the third sweep (16,384 ns), with both engines busy
+and words leaving. The idle window is 3,000 ns long and opens ten core cycles
+after the last word has left.
+
+``make idle-power`` runs the workload on the netlist three times: once to
+read the windows from its ``FIGURE`` lines and to see it pass, then once for
+each window with the activity of every net recorded from the window's start.
+Each recording run stops at the end of its window. The power tool reads SAIF
+activity only on cell pins, so ``scripts/idle_power.py`` gives every cell pin
+the activity of its net. ``scripts/idle_power.tcl`` then reads the typical
+Liberty (1.2 V, 25 C, the corner of sign-off's own power figure), the
+netlist, ``constraints/meander.sdc`` and, when a SPEF lies beside the netlist,
+its parasitics. It reports power once for each window and sums the
+sequential, combinational and clock groups, which leaves the macros out. It
+prints both powers, the ratio and PASS or FAIL, and exits non-zero on a miss,
+on a missing input, or when a SAIF file covers less than its window.
+
+::
+
+   make idle-power NETLIST=path/to/netlist.v SPEF=path/to/netlist.spef
+
+``NETLIST`` defaults to the flow's ``6_final.v`` and ``SPEF`` to the file of
+the same name ending in ``.spef``, if there is one. ``make idle-power-bad``
+reports the activity of the last run against a limit of 1% and must fail.
+
+The last run was on the routed netlist with its extracted parasitics, and
+took 145 seconds, most of it in the two recording runs. Every one of
+the 314,007 cell pins had activity in both windows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Length
+     - Standard cells
+     - Clock group
+     - Macros, left out
+   * - load
+     - 16,384 ns
+     - 111.4 mW
+     - 22.0 mW
+     - 58.7 mW
+   * - idle
+     - 3,000 ns
+     - 5.07 mW
+     - 2.77 mW
+     - 0.002 mW
+
+The idle power is 4.56% of the load power, which passes. At a limit of 1%
+the same activity fails, as it should.
+
+OpenSTA 3.1.0 gives 137.9 and 7.29 mW (5.29%) on the same files. The whole
+difference lies in the flops' internal power. On a single
+``sg13g2_sdfrbpq_1`` clocked at 100 MHz with its data held, the Liberty
+tables give 0.022 pJ per cycle, which is 2.21 uW. The power tool that we use
+reports 2.23 uW and OpenSTA 4.43 uW, so OpenSTA counts each clock edge's
+energy twice. Note that sign-off's own power figure may carry the same
+factor.
+
+Some effects are not covered. The simulation has no delays, so glitch power
+is not counted. The routed netlist lacks the antenna diodes that its SPEF
+names, and the tool drops those 48 references with a warning. Only the
+typical corner is reported.
