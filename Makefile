@@ -56,6 +56,7 @@ CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
 
 ci:
 	python3 model/test_model.py
+	$(MAKE) four-state
 	signoff run signoff/meander.toml --only $(CI_SIGNOFF_CHECKS)
 	$(MAKE) synth
 	$(if $(FLOW_CI_TARGET),$(MAKE) $(FLOW_CI_TARGET))
