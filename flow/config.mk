@@ -53,13 +53,26 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
 
 # Clock tree
-# The kit's fanout limit of 8 applies to clock nets as well.
+# The kit's fanout limit of 8 applies to clock nets as well. Where the
+# router's own tree flags are set in tools/, they take the place of these.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+
+# Port delays are measured from the built tree, so timing is repaired in our
+# own hook after the constraints are read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export TIMING_SDC = $(FLOW_SDC)
 
 # Repair
 # Hold into the SRAMs' address and data pins needs the extra margin.
 export HOLD_SLACK_MARGIN = 0.1
+
+# Routing
+# Tracks and layer adjustments come from the floorplan script and stay in
+# the database. Antennas are repaired after global and after detailed routing.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # Fill
 # Decap cells next to some cells break the kit's Metal1 spacing rule.

@@ -1,4 +1,4 @@
-# Layout flow from the synthesized netlist through placement
+# Layout flow from the synthesized netlist to GDS
 
 FLOW_BUILD ?= build/flow
 FLOW_NETLIST ?= build/synth/meander.v
@@ -15,6 +15,9 @@ flow_lefs = $(flow_platform)/lef/sg13g2_tech.lef $(flow_platform)/lef/sg13g2_std
                        $(flow_srams)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
                        $(flow_srams)/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
                        $(flow_srams)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef)
+flow_slow_libs = $(flow_platform)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                 $(patsubst $(flow_srams)/%.lef,$(dir $(flow_srams))lib/%_slow_1p08V_125C.lib, \
+                            $(filter $(flow_srams)/%,$(flow_lefs)))
 
 # The netlist comes from our own synthesis, so the flow must never rebuild
 # its synthesis results. Make is told they are up to date, and a new netlist,
@@ -26,27 +29,45 @@ flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     FLOW_SDC=$(abspath $(FLOW_SDC)) \
     NUM_CORES=$(FLOW_THREADS) \
     OPENROAD_EXE=$(OPENROAD_EXE) \
+    $(FLOW_TOOL_SETTINGS) \
     -o $(flow_results)/1_2_yosys.v \
     -o $(flow_results)/1_2_yosys.sdc
 
-$(flow_results)/1_2_yosys.v: $(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk $(wildcard flow/*.tcl)
+$(flow_results)/1_2_yosys.v: $(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk $(wildcard flow/*.tcl) tools/tools.mk
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects
 	mkdir -p $(flow_results)
 	cp $(FLOW_NETLIST) $@
 	cp $(FLOW_SDC) $(flow_results)/1_2_yosys.sdc
 
-# Continuous integration places the design, checks it and runs the early
-# sign-off checks on the placed layout
-FLOW_CI_TARGET ?= place check-floorplan
+# Continuous integration takes the design through detailed routing and the
+# final report, checks the floorplan, runs the early sign-off checks on the
+# placed layout and proves the final netlist equal to the RTL
+FLOW_CI_TARGET ?= final check-floorplan
+FINAL_NETLIST ?= $(flow_results)/6_final.v
 EARLY_INPUT ?= $(flow_results)/3_place.def
 
-.PHONY: floorplan place check-floorplan check-floorplan-bad floorplan-image
+.PHONY: floorplan place cts route final gds layout check-floorplan check-floorplan-bad \
+    check-clock-tree check-clock-tree-bad floorplan-image
 
 floorplan: $(flow_results)/1_2_yosys.v
 	$(flow_make) floorplan
 
 place: floorplan
 	$(flow_make) place
+
+cts: place
+	$(flow_make) cts
+
+route: cts
+	$(flow_make) route
+
+final: route
+	$(flow_make) $(flow_results)/6_final.def $(flow_results)/6_final.sdc
+
+gds: final
+	$(flow_make) gds
+
+layout: gds
 
 # The open viewer and the check read DEF, not the flow's database
 $(flow_results)/%.def: $(flow_results)/%.odb
@@ -69,6 +90,24 @@ check-floorplan-bad: $(flow_results)/3_place.def
 	    FLOW_CONFIG=flow/config.mk \
 	    LEF_FILES="$(flow_lefs)" \
 	    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+# Insertion delay and skew of core_clk at the slow corner, on the final
+# layout with its extracted parasitics (CLOCK_TREE_STAGE=4_cts takes the
+# tree before routing, on placement estimates)
+CLOCK_TREE_STAGE ?= 6_final
+
+check-clock-tree: $(flow_results)/$(CLOCK_TREE_STAGE).def
+	DEF_FILE=$< \
+	    SDC_FILE=$(flow_results)/$(CLOCK_TREE_STAGE).sdc \
+	    SPEF_FILE=$(wildcard $(flow_results)/$(CLOCK_TREE_STAGE).spef) \
+	    RC_FILE=$(flow_platform)/setRC.tcl \
+	    LEF_FILES="$(flow_lefs)" \
+	    LIB_FILES="$(flow_slow_libs)" \
+	    $(OPENROAD) -no_init -exit scripts/clock_tree_report.tcl
+
+# The check must fail on a skew limit of 10 ps
+check-clock-tree-bad: $(flow_results)/$(CLOCK_TREE_STAGE).def
+	! SKEW_LIMIT=0.01 $(MAKE) --no-print-directory check-clock-tree
 
 floorplan-image: $(flow_results)/3_place.def
 	printf '%s\n' \
