@@ -37,8 +37,8 @@ First review
      - medium
      - Flush and drain count as load. Idle starts once the last word has
        left, and engine 1's gate closes after its own last bin.
-     - ``idle``, and the idle window of ``workload``; the power ratio on the
-       final netlist comes with the first full layout.
+     - ``idle``, and the idle window of ``workload``; ``make idle-power`` on
+       the routed netlist (idle at 4.56% of full load).
    * - DR-3
      - With the engines off, a host write to a window table found the table's
        clock gate closed and was lost. After 300 cycles of output
@@ -98,7 +98,8 @@ First review
      - Each macro's input registers share its gated clock branch, about one
        delay cell per driven input is reserved, and hold is repaired at the
        slow corner as well.
-     - Placed and routed timing at both corners, with the first full layout.
+     - Sign-off timing of the first routed layout: hold slack +0.185 ns at
+       the slow corner and +0.044 ns at the fast corner, in both modes.
    * - DR-9
      - The 64x64 macro's ``VDDARRAY!`` pins cover only 19 um of one edge,
        which fell between evenly spaced Metal5 straps and was left

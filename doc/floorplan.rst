@@ -37,20 +37,20 @@ of its scan twin, because the swap comes later in the same stage.
      - Measured
    * - Standard cells, scan flops included
      - 1.90 mm2
-     - 1.328 mm2
+     - 1.411 mm2
    * - Macros
      - 1.035 mm2
      - 1.035 mm2
    * - Core (63%)
      - 2,643 x 1,762 um
-     - 2,372.16 x 1,580.04 um
+     - 2,412.96 x 1,610.28 um
    * - Die
      -
-     - 2,392.32 x 1,602.72 um
+     - 2,433.12 x 1,632.96 um
 
-The measured core is 2.363 mm2 / 0.63 = 3.751 mm2, which at 3:2 gives
-2,372 x 1,581 um. The width is rounded to the 0.48 um site and the height to
-the 3.78 um row, which leaves 418 rows and 63.1% utilization. The core sits
+The measured core is 2.446 mm2 / 0.63 = 3.882 mm2, which at 3:2 gives
+2,413 x 1,609 um. The width is rounded to the 0.48 um site and the height to
+the 3.78 um row, which leaves 426 rows and 63.0% utilization. The core sits
 10.08 um in from the die in x and 11.34 um in y, so that its origin lies on
 both grids.
 
@@ -60,7 +60,7 @@ Macros
 Pins of every SRAM lie on the lower edge of the cell, so R0 faces them south
 and MX faces them north. Only these two orientations are used. The table gives
 the placed lower left corners, in um from the core origin, for the netlist of
-the first synthesis.
+run R05 (77,460 cells).
 
 .. list-table::
    :header-rows: 1
@@ -71,23 +71,23 @@ the first synthesis.
      - Orientation
      - Pins face
    * - ``u_engine0/u_fft/u_delay256``, ``u_delay64``
-     - 29.3, 792.5
-     - 650.2
+     - 70.1, 833.3
+     - 665.3
      - R0
      - south lane
    * - ``u_engine1/u_fft/u_delay256``, ``u_delay64``
-     - 29.3, 792.5
-     - 790.0
+     - 70.1, 833.3
+     - 805.1
      - MX
      - north lane
    * - ``u_unwrap/u_store``
-     - 1,629.1
-     - 918.5
+     - 1,669.9
+     - 933.7
      - R0
      - channel
    * - ``u_packer/u_fifo``
-     - 1,629.1
-     - 521.6
+     - 1,669.9
+     - 536.8
      - MX
      - channel
    * - ``u_engine0/u_window/u_table``, ``u_fft/u_delay128``
@@ -101,12 +101,12 @@ the first synthesis.
      - R0
      - north lane
    * - ``u_engine0/u_phase/u_reference``
-     - 1,587.4
+     - 1,628.2
      - 0
      - MX
      - south lane
    * - ``u_engine1/u_phase/u_reference``
-     - 1,587.4
+     - 1,628.2
      - top edge
      - R0
      - north lane
@@ -123,9 +123,9 @@ The rules behind these figures are the following:
   60 um apart, so that engine 0's settings can cross the spine.
 * The reference stores end flush with the east edge.
 
-Because the measured cells are 30% below the estimate, the core is 271 um
+Because the measured cells are 26% below the estimate, the core is 230 um
 narrower than planned and the spine has moved west until it almost reaches the
-west edge (29 um). The input FIFO and framer therefore sit at the west ends of
+west edge (70 um). The input FIFO and framer therefore sit at the west ends of
 both lanes, next to the ADC pins, rather than in a gap west of the spine. With
 the estimated area the spine would start at 300 um as planned.
 
@@ -278,12 +278,13 @@ dont_touch. The flops take the store's own clock and have their data, scan and
 reset inputs tied. They are left free, because the clock tree builder stops at
 a flop that may not be touched.
 
-Placement
----------
+Placement and routing
+---------------------
 
-The first full netlist (74,652 cells, 10,247 flops) was placed with 4 threads
-at the slow corner, with 5% derates, the final uncertainties, scan flops and
-clock gates.
+The figures below are from run R05, the first routed layout (netlist of
+77,460 cells, 11,207 flops), at the slow corner with 5% derates, the final
+uncertainties, scan flops and clock gates. The run records in ``runs/`` give
+the earlier placements.
 
 .. list-table::
    :header-rows: 1
@@ -291,22 +292,25 @@ clock gates.
    * - Figure
      - Value
    * - Utilization at the floorplan
-     - 63.1%
-   * - Row utilization after detailed placement
-     - 63.4%
-   * - ``core_clk`` setup, worst slack at placement (slow)
-     - +0.34 ns
-   * - ``core_clk`` setup, total negative slack
+     - 63.0%
+   * - Utilization after routing (cells and macros over the core)
+     - 63.9%
+   * - ``core_clk`` setup, worst slack at placement (ideal clocks)
+     - +0.53 ns
+   * - ``core_clk`` insertion delay and skew, routed, every register and SRAM
+       clock pin
+     - 2.11 ns, 0.38 ns
+   * - Global routing overflow
      - 0
-   * - Worst ``core_clk`` path
-     - ``u_engine0/u_window/coefficient`` to ``out_sample``
+   * - Detailed routing violations
+     - 0
+   * - Sign-off setup slack, slow corner
+     - +0.570 ns
+   * - Sign-off hold slack, fast corner
+     - +0.044 ns
 
-These slacks use placement estimates of the wires and ideal clocks. The early
-sign-off checks (lock, constraints, exceptions) pass on the placed DEF. Setup
-paths from ``scan_en`` and ``test_mode`` show up to -6.2 ns against
-``axil_clk`` because the flow's constraints give those pins an ``adc_clk``
-input delay as well, which meets ``axil_clk`` 0.56 ns later. Such paths do not
-exist in either mode at sign-off, where both pins are held constant.
+During placement the flow leaves ``scan_en`` free, so that hold repair also
+covers the shift paths, while ``test_mode`` is held at 0 as at sign-off.
 
 Checks
 ------
