@@ -47,7 +47,7 @@ FINAL_NETLIST ?= $(flow_results)/6_final.v
 EARLY_INPUT ?= $(flow_results)/3_place.def
 
 .PHONY: floorplan place cts route final gds layout check-floorplan check-floorplan-bad \
-    check-clock-tree check-clock-tree-bad floorplan-image
+    check-clock-tree check-clock-tree-bad floorplan-image layout-image
 
 floorplan: $(flow_results)/1_2_yosys.v
 	$(flow_make) floorplan
@@ -116,3 +116,13 @@ floorplan-image: $(flow_results)/3_place.def
 	    'save_image -width 1600 $(CURDIR)/$(FLOW_BUILD)/meander_place.png' \
 	    >$(FLOW_BUILD)/image.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(FLOW_BUILD)/image.tcl
+
+# The README's picture of the routed layout
+layout-image: $(flow_results)/6_final.def
+	printf '%s\n' \
+	    'foreach lef {$(flow_lefs)} { read_lef $$lef }' \
+	    'read_def $<' \
+	    'save_image -width 900 $(CURDIR)/$(FLOW_BUILD)/meander_final.png' \
+	    >$(FLOW_BUILD)/final_image.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(FLOW_BUILD)/final_image.tcl
+	convert $(FLOW_BUILD)/meander_final.png -resize 700x -colors 128 runs/layout.png

@@ -59,4 +59,26 @@ decided something is listed beside its row.
      - 1.40
      - :doc:`r04_first_placement`
 
-The layout picture of the latest placement is ``floorplan.png``.
+   * - R05
+     - 73ff536
+     - GDS
+     - +0.656 (flow), +0.570 (sign-off)
+     - 0
+     - +0.044 (fast, sign-off)
+     - 0
+     - 0
+     - 1.449
+     - :doc:`r05_clock_tree`
+   * - R06
+     - caeee66
+     - sign-off
+     - +0.570
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 1.449
+     - :doc:`r06_first_signoff`
+
+``floorplan.png`` shows the first placement and ``layout.png`` the routed
+layout of R05.

@@ -10,36 +10,40 @@ bin, and a packer sends one 32-bit word per bin on an AXI4-Stream. Settings and
 window tables are loaded over AXI4-Lite. The block is one flat level,
 `meander`, in IHP SG13G2 at a 130 MHz core clock, with 12 SRAMs.
 
-![Placed layout](runs/floorplan.png)
+![Routed layout](runs/layout.png)
 
 ## Targets and results
 
 Each figure comes from the run in the last column; `runs/index.rst` gives the
-commit of every run. The block is not signed off: placement is the last stage
-that CI reaches so far, and the sign-off command has run only its lock, design,
-bench, mutant and early checks.
+commit of every run. The block is not yet signed off: the first whole
+sign-off run (R06) failed only on two listed structures and a missing record,
+and the run that records the figures is pending.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 130 MHz (7.692 ns) | +0.53 ns setup slack after placement, ideal clocks | R04 |
-| Cells | about 105,000 planned, 210,000 at most | 77,472 synthesized | R03 |
-| Utilization at the floorplan | 63% | 62.9% | R04 |
-| Outline | 3:2 | core 2,372 x 1,580 um | R04 |
-| Throughput | 1000 samples per 1000 offered | 1000 | bench `workload`, commit 49b20d7 |
-| Latency | at most 650 core cycles | 586 (584 within two for every sub-sweep) | bench `workload`, commit 49b20d7 |
-| Hold at fast and slow corners, clock tree, routing, IR drop, DRC, LVS, idle power | see the specification | not run yet | |
+| Core clock setup, slow corner (1.08 V, 125 C) | 130 MHz (7.692 ns) | +0.570 ns slack | R06 |
+| Hold, slow and fast corners, both modes | 0.05 ns uncertainty | +0.185 ns slow, +0.043 ns fast | R06 |
+| Clock tree, `core_clk`, slow corner | 3.0 ns insertion, 0.6 ns skew | 2.11 ns, 0.38 ns (every register and SRAM) | R05 |
+| Static IR drop | 3% per rail | 0.105% VDD, 0.076% VSS | R06 |
+| DRC, LVS, antennas, router violations | none | clean | R06 |
+| Idle standard-cell power | at most 15% of full load | 4.56% | R06 |
+| Throughput | 1000 samples per 1000 offered | 1000 | R06 (bench `workload`) |
+| Latency | at most 650 core cycles | 586 (584 within two for every sub-sweep) | R06 (bench `workload`) |
+| Cells | about 105,000 planned, 210,000 at most | 77,460 synthesized, 89,694 placed | R06 |
+| Utilization | 63% at the floorplan | 63.0%, 63.9% routed | R05 |
+| Outline | 3:2 | die 2,433.12 x 1,632.96 um, core 2,412.96 x 1,610.28 um | R05 |
 
 ## Status
 
-Closed so far: the RTL at full size with all 12 SRAMs, the reference model, the
-testbench (all 11 runs pass, and the mutant check passes with six listed
-survivors), the constraints of both modes, synthesis with a proof of
-equivalence, and placement on the designed floorplan with 17 scan chains.
-Open: the clock tree, routing, GDS and the whole sign-off run, the project's
-own checks that need a routed layout (clock skew and insertion delay, scan
-shift simulation, four-state simulation after reset, the idle power ratio),
-coverage, and the late change. The plan's review and its findings are in
-`doc/design_review.rst`.
+The RTL, the reference model, the testbench (11 runs, 99.1% of lines and
+98.8% of branches, mutants at 86.7% with six listed survivors), the
+constraints of both modes, synthesis, and the layout to GDS are in place, and
+every layout, timing and deck check of the sign-off command passes on the
+first routed layout. The project's own checks pass on it: the floorplan and
+scan targets, the clock tree, the scan shift through all 17 chains, the
+four-state reset check and the idle power ratio. Open: the late change, its
+sign-off and the hand-off views. The reviews of the plan and their findings
+are in `doc/design_review.rst`.
 
 ## Layout of the repository
 
@@ -66,10 +70,10 @@ equivalence run on the tools that `tools/README.rst` lists.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design and bench checks, synthesis, the flow through placement, the floorplan check, the early sign-off check and equivalence |
+| `make ci` | the test command: the model's self-checks, the four-state reset check, sign-off's lock, design, bench and mutant checks, synthesis, the flow to the final stage, the floorplan check, the early sign-off check and equivalence of the routed netlist |
 | `make synth` | synthesis into `build/synth/` |
 | `make cells` | cell count by unit |
-| `make place` | the flow through detailed placement |
+| `make place`, `make layout` | the flow through detailed placement, or to GDS |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make equiv` | equivalence of the netlist with the RTL |
 
