@@ -52,7 +52,7 @@ equiv: $(SYNTH_NETLIST)
 	$(run_equiv)
 
 # Continuous integration
-CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 
 ci:
 	python3 model/test_model.py
@@ -62,3 +62,20 @@ ci:
 	$(if $(FLOW_CI_TARGET),$(MAKE) $(FLOW_CI_TARGET))
 	signoff run signoff/meander.toml --early $(EARLY_INPUT)
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_NETLIST) EQUIV_SCAN=$(if $(filter $(SYNTH_NETLIST),$(FINAL_NETLIST)),0,1)
+
+# Sign-off
+# Rebuilds the layout from the netlist, runs the whole sign-off command, then
+# the project's own checks. Every check runs even when an earlier one fails.
+SIGNOFF_OWN_CHECKS ?= check-floorplan check-clock-tree scan-shift four-state four-state-netlist idle-power
+
+.PHONY: signoff signoff-run four-state-netlist
+
+signoff:
+	$(MAKE) layout
+	$(MAKE) -k signoff-run $(SIGNOFF_OWN_CHECKS)
+
+signoff-run:
+	signoff run signoff/meander.toml
+
+four-state-netlist:
+	$(MAKE) four-state NETLIST=$(FINAL_NETLIST)
