@@ -624,6 +624,17 @@ at 20 bits takes about 5,500 cells. The shared units are small because both of
 their large stores are SRAMs. The floorplan (*Floorplan*, "Core size") derives
 the outline from these areas.
 
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit 3c46960. From there on an RTL change needs a
+reason from a report, a review or a failing test, and the late change is made
+as a patch on the routed database.
+
+At 63% utilization the frozen netlist (77,460 cells, 1.411 mm2 with scan
+flops, and 1.035 mm2 of SRAMs) gives a core of 2,412.96 x 1,610.28 um and a
+die of 2,433.12 x 1,632.96 um, that is 3,973,188 um2, with a 3:2 outline.
+
 The late change
 ---------------
 

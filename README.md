@@ -35,6 +35,9 @@ and the run that records the figures is pending.
 
 ## Status
 
+The RTL is frozen at commit 3c46960. The outline that 63% utilization of
+that netlist gives is a die of 2,433.12 x 1,632.96 um (3.973 mm2).
+
 The RTL, the reference model, the testbench (11 runs, 99.1% of lines and
 98.8% of branches, mutants at 86.7% with six listed survivors), the
 constraints of both modes, synthesis, and the layout to GDS are in place, and
