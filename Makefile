@@ -54,13 +54,18 @@ equiv: $(SYNTH_NETLIST)
 # Continuous integration
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 
+# On the routed layout: unconstrained endpoints, constraints that match
+# nothing, macros, supplies, unrouted nets, router violations and slack
+CI_LAYOUT_CHECKS ?= slack,constrained,sdc,exceptions,macros,grid,routing
+
 ci:
 	python3 model/test_model.py
 	$(MAKE) four-state
-	signoff run signoff/meander.toml --only $(CI_SIGNOFF_CHECKS)
+	signoff run signoff/meander.toml --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci_function
 	$(MAKE) synth
 	$(if $(FLOW_CI_TARGET),$(MAKE) $(FLOW_CI_TARGET))
-	signoff run signoff/meander.toml --early $(EARLY_INPUT)
+	signoff run signoff/meander.toml --early $(EARLY_INPUT) --out $(BUILD)/signoff/ci_early
+	$(if $(FLOW_CI_TARGET),signoff run signoff/meander.toml --only $(CI_LAYOUT_CHECKS) --out $(BUILD)/signoff/ci_layout)
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_NETLIST) EQUIV_SCAN=$(if $(filter $(SYNTH_NETLIST),$(FINAL_NETLIST)),0,1)
 
 # Sign-off

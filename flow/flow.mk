@@ -42,7 +42,7 @@ $(flow_results)/1_2_yosys.v: $(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk $(wildca
 # Continuous integration takes the design through detailed routing and the
 # final report, checks the floorplan, runs the early sign-off checks on the
 # placed layout and proves the final netlist equal to the RTL
-FLOW_CI_TARGET ?= final check-floorplan
+FLOW_CI_TARGET ?= layout check-floorplan
 FINAL_NETLIST ?= $(flow_results)/6_final.v
 EARLY_INPUT ?= $(flow_results)/3_place.def
 
