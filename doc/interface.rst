@@ -266,8 +266,10 @@ Where requests meet
      - SLVERR, no effect. The engines' own reads of the table are never
        disturbed.
    * - A write to ``CTRL`` or ``FADE_FLOOR`` during a sweep
-     - Takes effect on the next core cycle after the write's response. A new
-       fade floor applies to every bin whose magnitude is compared after that.
+     - Takes effect on the first ``axil_clk`` edge at which
+       ``s_axil_bvalid`` is high, the edge at which the host first sees the
+       response. A new fade floor applies to every bin whose magnitude is
+       compared after that edge.
    * - ``core_rst_n`` during a transfer
      - The transfer is dropped without a response. All ready and valid
        outputs fall at once.
