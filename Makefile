@@ -84,3 +84,22 @@ signoff-run:
 
 four-state-netlist:
 	$(MAKE) four-state NETLIST=$(FINAL_NETLIST)
+
+# Unit testbenches
+UNIT_BENCHES := $(notdir $(basename $(wildcard tests/units/*_tb.sv)))
+UNIT_DIR := $(BUILD)/units
+unit_models = $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_*_core_behavioral_bm_bist*.v) \
+              $(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(macro).v) \
+              tests/models/sg13g2_slgcp_1.sv
+
+.PHONY: units $(addprefix unit-,$(UNIT_BENCHES))
+
+units: $(addprefix unit-,$(UNIT_BENCHES))
+
+$(addprefix unit-,$(UNIT_BENCHES)): unit-%:
+	mkdir -p $(UNIT_DIR)
+	verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
+	    --timescale 1ns/1ps --top-module $* -Mdir $(UNIT_DIR)/$* -o $* \
+	    $(unit_models) $(RTL) tests/units/$*.sv >$(UNIT_DIR)/$*.build.log 2>&1
+	$(UNIT_DIR)/$*/$* | tee $(UNIT_DIR)/$*.log
+	! grep -q 'FAIL' $(UNIT_DIR)/$*.log
