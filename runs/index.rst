@@ -80,5 +80,17 @@ decided something is listed beside its row.
      - 1.449
      - :doc:`r06_first_signoff`
 
+   * - R07
+     - dede722
+     - sign-off, PASS
+     - +0.570
+     - 0
+     - +0.043 (fast, shift)
+     - 0
+     - 0
+     - 1.449
+     - :doc:`r07_signoff_pass`
+
+``signoff.csv`` holds the figures that sign-off recorded in R07.
 ``floorplan.png`` shows the first placement and ``layout.png`` the routed
 layout of R05.

@@ -15,21 +15,23 @@ window tables are loaded over AXI4-Lite. The block is one flat level,
 ## Targets and results
 
 Each figure comes from the run in the last column; `runs/index.rst` gives the
-commit of every run. The block is not yet signed off: the first whole
-sign-off run (R06) failed only on two listed structures and a missing record,
-and the run that records the figures is pending.
+commit of every run. The base revision is signed off: the whole sign-off
+command gave SIGNOFF PASS in run R07 (commit dede722, figures in
+`runs/signoff.csv`), and the project's own checks pass on the same layout.
+The revision with the late change is not built yet, so the project as a whole
+is not signed off.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock setup, slow corner (1.08 V, 125 C) | 130 MHz (7.692 ns) | +0.570 ns slack | R06 |
-| Hold, slow and fast corners, both modes | 0.05 ns uncertainty | +0.185 ns slow, +0.043 ns fast | R06 |
+| Core clock setup, slow corner (1.08 V, 125 C) | 130 MHz (7.692 ns) | +0.570 ns slack | R07 |
+| Hold, slow and fast corners, both modes | 0.05 ns uncertainty | +0.185 ns slow, +0.043 ns fast | R07 |
 | Clock tree, `core_clk`, slow corner | 3.0 ns insertion, 0.6 ns skew | 2.11 ns, 0.38 ns (every register and SRAM) | R05 |
-| Static IR drop | 3% per rail | 0.105% VDD, 0.076% VSS | R06 |
-| DRC, LVS, antennas, router violations | none | clean | R06 |
-| Idle standard-cell power | at most 15% of full load | 4.56% | R06 |
-| Throughput | 1000 samples per 1000 offered | 1000 | R06 (bench `workload`) |
-| Latency | at most 650 core cycles | 586 (584 within two for every sub-sweep) | R06 (bench `workload`) |
-| Cells | about 105,000 planned, 210,000 at most | 77,460 synthesized, 89,694 placed | R06 |
+| Static IR drop | 3% per rail | 0.105% VDD, 0.076% VSS | R07 |
+| DRC, LVS, antennas, router violations | none | clean | R07 |
+| Idle standard-cell power | at most 15% of full load | 4.56% | R07 layout, `make idle-power` |
+| Throughput | 1000 samples per 1000 offered | 1000 | R07 (bench `workload`) |
+| Latency | at most 650 core cycles | 586 (584 within two for every sub-sweep) | R07 (bench `workload`) |
+| Cells | about 105,000 planned, 210,000 at most | 77,460 synthesized, 89,694 placed | R07 |
 | Utilization | 63% at the floorplan | 63.0%, 63.9% routed | R05 |
 | Outline | 3:2 | die 2,433.12 x 1,632.96 um, core 2,412.96 x 1,610.28 um | R05 |
 
@@ -41,8 +43,7 @@ that netlist gives is a die of 2,433.12 x 1,632.96 um (3.973 mm2).
 The RTL, the reference model, the testbench (11 runs, 99.1% of lines and
 98.8% of branches, mutants at 86.7% with six listed survivors), the
 constraints of both modes, synthesis, and the layout to GDS are in place, and
-every layout, timing and deck check of the sign-off command passes on the
-first routed layout. The project's own checks pass on it: the floorplan and
+the whole sign-off command passes on the routed layout. The project's own checks pass on it: the floorplan and
 scan targets, the clock tree, the scan shift through all 17 chains, the
 four-state reset check and the idle power ratio. Open: the late change, its
 sign-off and the hand-off views. The reviews of the plan and their findings
