@@ -70,8 +70,8 @@ First review
        write-back. A bin without a valid reference is marked, and the unwrap
        writes zero for it without reading.
      - ``first_sweep`` (a truncated first sweep, then a disable and
-       re-enable); the gate-level runs from random starts come with the
-       netlist sign-off.
+       re-enable); sign-off's gate-level runs of every bench run from random
+       starts and from all ones (run R07).
    * - DR-6
      - The flush after every sweep held ``s_axis_adc_tready`` low for about
        525 cycles even when the next sweep followed at once, giving 890
@@ -107,8 +107,8 @@ First review
      - medium
      - Macro straps are placed over each macro's supply pin shapes, found by
        query.
-     - The floorplan check, and the grid and LVS checks of the first full
-       sign-off run.
+     - The floorplan check, and sign-off's macro, grid and LVS checks (run
+       R07).
    * - DR-10
      - The locked cell figure of 140,000 allows a netlist of 210,000 cells,
        twice the plan.
