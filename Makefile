@@ -103,3 +103,28 @@ $(addprefix unit-,$(UNIT_BENCHES)): unit-%:
 	    $(unit_models) $(RTL) tests/units/$*.sv >$(UNIT_DIR)/$*.build.log 2>&1
 	$(UNIT_DIR)/$*/$* | tee $(UNIT_DIR)/$*.log
 	! grep -q 'FAIL' $(UNIT_DIR)/$*.log
+
+# Hand-off views of the routed block
+HANDOFF_DIR := $(BUILD)/handoff
+handoff_libs = $(flow_platform)/lib/sg13g2_stdcell_$(1).lib \
+               $(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_$(2).lib)
+
+.PHONY: handoff
+
+handoff: $(flow_results)/6_final.def
+	mkdir -p $(HANDOFF_DIR)
+	cp $(flow_results)/6_final.gds $(HANDOFF_DIR)/meander.gds
+	cp $(flow_results)/6_final.v $(HANDOFF_DIR)/meander.v
+	cp $(flow_results)/6_final.spef $(HANDOFF_DIR)/meander.spef
+	cp constraints/meander.sdc $(HANDOFF_DIR)/meander_func.sdc
+	cp constraints/meander_shift.sdc $(HANDOFF_DIR)/meander_shift.sdc
+	$(foreach corner,slow:slow_1p08V_125C:slow_1p08V_125C typ:typ_1p20V_25C:typ_1p20V_25C fast:fast_1p32V_m40C:fast_1p32V_m55C, \
+	    CORNER=$(word 1,$(subst :, ,$(corner))) \
+	    LIB_FILES="$(call handoff_libs,$(word 2,$(subst :, ,$(corner))),$(word 3,$(subst :, ,$(corner))))" \
+	    LEF_FILES="$(flow_lefs)" \
+	    DEF_FILE=$< \
+	    SPEF_FILE=$(flow_results)/6_final.spef \
+	    SDC_FILE=constraints/meander.sdc \
+	    OUT_DIR=$(HANDOFF_DIR) \
+	    $(OPENROAD) -no_init -exit scripts/handoff_views.tcl >$(HANDOFF_DIR)/views_$(word 1,$(subst :, ,$(corner))).log 2>&1 ;)
+	ls -l $(HANDOFF_DIR)

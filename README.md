@@ -45,8 +45,10 @@ The RTL, the reference model, the testbench (11 runs, 99.1% of lines and
 constraints of both modes, synthesis, and the layout to GDS are in place, and
 the whole sign-off command passes on the routed layout. The project's own checks pass on it: the floorplan and
 scan targets, the clock tree, the scan shift through all 17 chains, the
-four-state reset check and the idle power ratio. Open: the late change, its
-sign-off and the hand-off views. The reviews of the plan and their findings
+four-state reset check and the idle power ratio. `make handoff` writes the
+base revision's views. Open: the late change, its sign-off and its views.
+The Liberty views are timing models written from the flow's single parasitics
+file at each corner, so they rest on nominal wires. The reviews of the plan and their findings
 are in `doc/design_review.rst`.
 
 ## Layout of the repository
@@ -80,6 +82,9 @@ equivalence run on the tools that `tools/README.rst` lists.
 | `make place`, `make layout` | the flow through detailed placement, or to GDS |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make equiv` | equivalence of the netlist with the RTL |
+| `make signoff` | the layout to GDS, the whole sign-off command and the project's own checks |
+| `make handoff` | hand-off views of the routed block in `build/handoff/`: GDS, LEF abstract, Liberty at the slow, typical and fast corners, netlist, SPEF and the SDC of both modes |
+| `make units` | the unit testbenches |
 
 `build/` may be a link to a scratch folder. Everything in it is rebuilt from
 the committed files.
