@@ -40,16 +40,16 @@ is not signed off.
 The RTL is frozen at commit 3c46960. The outline that 63% utilization of
 that netlist gives is a die of 2,433.12 x 1,632.96 um (3.973 mm2).
 
-The RTL, the reference model, the testbench (11 runs, 99.1% of lines and
-98.8% of branches, mutants at 86.7% with six listed survivors), the
-constraints of both modes, synthesis, and the layout to GDS are in place, and
-the whole sign-off command passes on the routed layout. The project's own checks pass on it: the floorplan and
-scan targets, the clock tree, the scan shift through all 17 chains, the
-four-state reset check and the idle power ratio. `make handoff` writes the
-base revision's views. Open: the late change, its sign-off and its views.
-The Liberty views are timing models written from the flow's single parasitics
-file at each corner, so they rest on nominal wires. The reviews of the plan and their findings
-are in `doc/design_review.rst`.
+The RTL, the reference model, the testbench (11 runs, 99.1% of lines and 98.8%
+of branches, mutants at 86.7% with six listed survivors), the constraints of
+both modes, synthesis, and the layout to GDS are in place, and the whole
+sign-off command passes on the routed layout. The project's own checks pass on
+it: the floorplan and scan targets, the clock tree, the scan shift through all
+17 chains, the four-state reset check and the idle power ratio. `make handoff`
+writes the base revision's views. Open: the late change, its sign-off and its
+views. The Liberty views are timing models written from the flow's single
+parasitics file at each corner, so they rest on nominal wires. The reviews of
+the plan and their findings are in `doc/design_review.rst`.
 
 ## Layout of the repository
 
