@@ -83,3 +83,9 @@ min = 1000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 650
+
+# Outline, from RTL freeze: a 3:2 die of 2,433.12 x 1,632.96 um (core
+# 2,412.96 x 1,610.28 um), 63% starting utilization of the frozen netlist.
+[[goal]]
+figure = "die_area_um2"
+max = 3973200
