@@ -31,27 +31,31 @@ $(SYNTH_NETLIST): tools/synth.tcl constraints/meander.sdc $(RTL)
 # Equivalence
 # The checker refuses paths through a link and inputs in its own folder, so it
 # runs in the real build folder and reads everything one level down.
+# The late change runs the same job in its own folder, on its own synthesis.
 EQUIV_ROOT = $(realpath $(BUILD))
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_SCAN ?= 0
+EQUIV_DIR ?= equiv
+equiv_synth = $(patsubst $(BUILD)/%,%,$(SYNTH_DIR))
 
 define run_equiv
-	mkdir -p $(BUILD)/equiv
-	cp $(EQUIV_NETLIST) $(BUILD)/equiv/netlist.v
-	cp $(SYNTH_DIR)/reference.v $(BUILD)/equiv/reference.v
-	cp $(SYNTH_DIR)/reference.v.boxes $(BUILD)/equiv/reference.v.boxes
+	mkdir -p $(BUILD)/$(EQUIV_DIR)
+	cp $(EQUIV_NETLIST) $(BUILD)/$(EQUIV_DIR)/netlist.v
+	cp $(SYNTH_DIR)/reference.v $(BUILD)/$(EQUIV_DIR)/reference.v
+	cp $(SYNTH_DIR)/reference.v.boxes $(BUILD)/$(EQUIV_DIR)/reference.v.boxes
 	if [ "$(EQUIV_SCAN)" = 1 ]; then \
-	    gatesyn ref --top meander --remove-port scan_out -o $(BUILD)/equiv/reference.v \
+	    gatesyn ref --top meander --remove-port scan_out -o $(BUILD)/$(EQUIV_DIR)/reference.v \
 	        $(foreach lib,$(SLOW_LIBERTY),--lib $(lib)) -G NUM_ENGINES=$(NUM_ENGINES) $(RTL); \
 	    perl -0pi -e 's/,\s*scan_out\b//; s/\boutput(\s*\[16:0\]\s*)scan_out;/wire$$1scan_out;/' \
-	        $(BUILD)/equiv/netlist.v; \
+	        $(BUILD)/$(EQUIV_DIR)/netlist.v; \
 	fi
-	sed -e 's|@REFERENCE@|equiv/reference.v|g' -e 's|@NETLIST@|equiv/netlist.v|' \
+	sed -e 's|@REFERENCE@|$(EQUIV_DIR)/reference.v|g' -e 's|@NETLIST@|$(EQUIV_DIR)/netlist.v|' \
 	    $(if $(filter 1,$(EQUIV_SCAN)),,-e '/^constants:/d') \
-	    -e 's|@STAGES@|synth/stages|' \
+	    -e 's|@STAGES@|$(equiv_synth)/stages|' \
+	    -e 's|@OUTPUT@|$(EQUIV_DIR)|g' \
 	    -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIBERTY),'$(lib)',)|" -e 's|,\]|]|' \
-	    tools/equiv.yaml > $(BUILD)/equiv/job.yaml
-	cd $(EQUIV_ROOT) && eqcheck --config equiv/job.yaml
+	    tools/equiv.yaml > $(BUILD)/$(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_ROOT) && eqcheck --config $(EQUIV_DIR)/job.yaml
 endef
 
 # ---------------------------------------------------------------------------
