@@ -270,13 +270,48 @@ Spare cells
 -----------
 
 Beside the write paths of ``u_unwrap/u_store`` and of each
-``u_engine*/u_phase/u_reference``, 24 spare gates and 4 spare scan flops are
-placed at the center of the cells that drive the store's address, data and
-enable pins. The gates are a mix of NAND, NOR, AND, OR, XOR, MUX2, AOI21,
-OAI21, inverters and buffers. Their inputs are tied, and they are marked
-dont_touch. The flops take the store's own clock and have their data, scan and
-reset inputs tied. They are left free, because the clock tree builder stops at
-a flop that may not be touched.
+``u_engine*/u_phase/u_reference``, ``flow/spares.tcl`` places spare gates and
+spare scan flops at the center of the cells that drive the store's address,
+data and enable pins. Every site gets a common mix of 28 gates (NAND, NOR,
+AND, OR, XOR, MUX2, AOI21, OAI21, inverters and buffers). The unwrap store
+gets 18 more MUX2 and 2 more AND2, and each reference store 10 more MUX2, 4
+AND3 and 8 delay cells. Gate inputs are tied, and the gates are marked
+dont_touch.
+
+Each site has 12 spare flops. Four take the store's own clock and eight the
+clock of the unit's datapath, which is the clock that most of the unit's
+other flops use (``datapath_clk`` in a phase unit, ``unwrap_clk`` in the
+unwrap). Their data and reset inputs are tied. They are left free of
+dont_touch, because the clock tree builder stops at a flop that may not be
+touched, so the tree puts them on leaves of their own branch.
+
+The spare flops are stitched into the scan chains of the base layout, each one
+right after the nearest chained flop on its clock net, so that no lockup latch
+is needed and the chain listing counts them. We chose this over stitching in
+the ECO script because the base layout is signed off with them in place, the
+scan shift check then covers them before any edit, and an edit that uses a
+flop only rewires its data input. The edit keeps the chain listing and renames
+only the flops it uses.
+
+The mix follows the late change as the specification plans it, worked through
+in the ECO script (``flow/eco.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Site
+     - The change uses
+     - Spares
+   * - Each reference store
+     - 11 MUX2, 4 AND3, 2 inverters, 1 NAND2, 8 delay cells, 4 flops on the
+       store clock and 7 on ``datapath_clk``
+     - 12 MUX2, 4 AND3, 4 inverters, 4 NAND2, 8 delay cells, 4 + 8 flops
+   * - Unwrap store
+     - 16 MUX2, 1 AND2, 2 buffers, 1 flop on ``unwrap_clk``
+     - 20 MUX2, 4 AND2, 2 buffers, 4 + 8 flops
+
+The six gates of the CONFIG revision field lie in the register file, away
+from every site, and are added as new cells.
 
 Placement and routing
 ---------------------

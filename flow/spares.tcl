@@ -7,7 +7,7 @@ set dbu [$block getDbUnitsPerMicron]
 set gate_mix {
     sg13g2_nand2_1 4
     sg13g2_nor2_1 4
-    sg13g2_inv_1 2
+    sg13g2_inv_1 4
     sg13g2_and2_1 2
     sg13g2_or2_1 2
     sg13g2_xor2_1 2
@@ -16,7 +16,21 @@ set gate_mix {
     sg13g2_o21ai_1 2
     sg13g2_buf_1 2
 }
+
+# The late change puts a multiplexer on each bit of the unwrap's difference,
+# and a few registers with their selects and mask drivers beside each
+# reference store, so those sites get more than the common mix.
+set site_mix {
+    u_unwrap_u_store {sg13g2_mux2_1 18 sg13g2_and2_1 2}
+    u_engine0_u_phase_u_reference {sg13g2_mux2_1 10 sg13g2_and3_1 4 sg13g2_dlygate4sd3_1 8}
+    u_engine1_u_phase_u_reference {sg13g2_mux2_1 10 sg13g2_and3_1 4 sg13g2_dlygate4sd3_1 8}
+}
+
+# Flops on the store's own clock, and on the clock of the unit's datapath,
+# which holds the words before their write-back
 set spare_flops 4
+set datapath_flops 8
+set ::spare_flops_placed {}
 set pitch [expr {8 * $dbu}]
 
 set sites {}
@@ -68,16 +82,40 @@ foreach {site macro} $sites {
     # Spares are laid out in rows of six around the centre. The detailed
     # placement legalizes them with the rest.
     set cells {}
-    foreach {cell number} $gate_mix {
+    set mix $gate_mix
+    if {[dict exists $site_mix $site]} {
+        lappend mix {*}[dict get $site_mix $site]
+    }
+    foreach {cell number} $mix {
         for {set index 0} {$index < $number} {incr index} {
             lappend cells $cell
         }
     }
+    set clock [[$macro findITerm A_CLK] getNet]
+    set flop_clocks {}
     for {set index 0} {$index < $spare_flops} {incr index} {
         lappend cells sg13g2_sdfrbpq_1
+        lappend flop_clocks $clock
     }
 
-    set clock [[$macro findITerm A_CLK] getNet]
+    # The datapath clock is the one that most of the unit's other flops use
+    set unit [join [lrange [split [$macro getName] .] 0 end-2] .]
+    set counts [dict create]
+    foreach inst [$block getInsts] {
+        if {[string first "$unit." [$inst getName]] != 0 || [$inst findITerm CLK] eq "NULL"} {
+            continue
+        }
+        set net [[$inst findITerm CLK] getNet]
+        if {$net ne "NULL" && $net ne $clock} {
+            dict incr counts [$net getName]
+        }
+    }
+    set datapath_clock [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]]
+    for {set index 0} {$index < $datapath_flops} {incr index} {
+        lappend cells sg13g2_sdfrbpq_1
+        lappend flop_clocks $datapath_clock
+    }
+
     set low ""
     set low_loads 8
     set high ""
@@ -97,7 +135,8 @@ foreach {site macro} $sites {
             }
             set pin [[$iterm getMTerm] getName]
             if {$pin eq "CLK"} {
-                $iterm connect $clock
+                $iterm connect [lindex $flop_clocks 0]
+                set flop_clocks [lrange $flop_clocks 1 end]
             } elseif {$pin eq "RESET_B"} {
                 if {$high eq ""} {
                     set high [tie_net "${name}_high" sg13g2_tiehi L_HI $x $y]
@@ -117,8 +156,96 @@ foreach {site macro} $sites {
         # that may not be touched.
         if {$cell ne "sg13g2_sdfrbpq_1"} {
             $spare setDoNotTouch 1
+        } else {
+            lappend ::spare_flops_placed $spare
         }
         incr number
     }
     utl::info FLW 31 "Placed $number spare cells beside $site."
 }
+
+# Spare flops in the scan chains
+# Each spare flop joins the chain right after the nearest chained flop on its
+# own clock net, so that no lockup latch is needed and a later change that
+# uses it finds it already tested.
+set chain_file $::env(RESULTS_DIR)/scan_chains.tsv
+set listing [open $chain_file]
+set header [gets $listing]
+set rows {}
+while {[gets $listing line] >= 0} {
+    lappend rows [split $line "\t"]
+}
+close $listing
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+foreach spare $::spare_flops_placed {
+    set clock [[$spare findITerm CLK] getNet]
+    lassign [$spare getLocation] spare_x spare_y
+    set nearest ""
+    set nearest_distance ""
+    foreach row $rows {
+        set inst [$block findInst [lindex $row 3]]
+        if {$inst eq "NULL" || [lindex $row 2] eq "-" || [[$inst findITerm CLK] getNet] ne $clock} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $inst
+            set nearest_distance $distance
+        }
+    }
+    if {$nearest eq ""} {
+        utl::error FLW 32 "No chained flop shares the clock of [$spare getName]."
+    }
+
+    # Chain loads of the nearest flop's output move to the spare's output
+    set through [[$nearest findITerm Q] getNet]
+    set spare_out [odb::dbNet_create $block "[$spare getName]_q"]
+    [$spare findITerm Q] connect $spare_out
+    foreach iterm [$through getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set load [$iterm getInst]
+        if {($pin eq "SCD" && $load ne $spare) || ($pin eq "D" && [string match scan_lockup_* [$load getName]])} {
+            $iterm disconnect
+            $iterm connect $spare_out
+        }
+    }
+    foreach port [$through getBTerms] {
+        if {[string match scan_out* [$port getName]]} {
+            $port disconnect
+            $port connect $spare_out
+        }
+    }
+    foreach pin {SCD SCE} {
+        [$spare findITerm $pin] disconnect
+    }
+    [$spare findITerm SCD] connect $through
+    [$spare findITerm SCE] connect $scan_enable
+
+    # Listing, with the chain's positions counted again
+    set nearest_name [$nearest getName]
+    set updated {}
+    set position ""
+    foreach row $rows {
+        lassign $row chain clock_name index name cell
+        if {$position ne "" && $chain == [lindex $inserted 0] && $index ne "-"} {
+            set row [list $chain $clock_name [incr position] $name $cell]
+        }
+        lappend updated $row
+        if {$name eq $nearest_name && $index ne "-"} {
+            set position [expr {$index + 1}]
+            set inserted [list $chain $clock_name $position [$spare getName] [[$spare getMaster] getName]]
+            lappend updated $inserted
+        }
+    }
+    set rows $updated
+    utl::info FLW 33 "Spare flop [$spare getName] follows $nearest_name in chain [lindex $inserted 0]."
+}
+
+set listing [open $chain_file w]
+puts $listing $header
+foreach row $rows {
+    puts $listing [join $row "\t"]
+}
+close $listing
