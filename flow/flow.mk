@@ -73,7 +73,9 @@ layout: gds
 $(flow_results)/%.def: $(flow_results)/%.odb
 	ODB_FILE=$< DEF_FILE=$@ $(OPENROAD_EXE) -no_init -exit $(FLOW_HOME)/scripts/write_def.tcl
 
-check-floorplan: $(flow_results)/2_floorplan.def $(flow_results)/3_place.def
+FLOORPLAN_DEFS ?= $(flow_results)/2_floorplan.def $(flow_results)/3_place.def
+
+check-floorplan: $(FLOORPLAN_DEFS)
 	for def in $^; do \
 	    DEF_FILE=$$def \
 	    SCAN_CHAINS_FILE=$(flow_results)/scan_chains.tsv \
@@ -126,3 +128,34 @@ layout-image: $(flow_results)/6_final.def
 	    >$(FLOW_BUILD)/final_image.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(FLOW_BUILD)/final_image.tcl
 	convert $(FLOW_BUILD)/meander_final.png -resize 700x -colors 128 runs/layout.png
+
+# Late change
+# The edit runs on a copy of the routed base database, as a flow variant of
+# its own, and the flow's final report and GDS stages finish it. The scan
+# chains are the base layout's, because the edit adds no flop.
+eco_flow = $(FLOW_BUILD)/%s/ihp-sg13g2/meander/eco
+eco_results = $(CURDIR)/$(FLOW_BUILD)/results/ihp-sg13g2/meander/eco
+eco_make = $(flow_make) FLOW_VARIANT=eco
+
+.PHONY: eco-edit eco-layout
+
+$(eco_results)/6_1_fill.odb: $(flow_results)/6_final.odb $(flow_results)/6_final.sdc flow/eco.tcl
+	rm -rf $(foreach kind,results logs reports objects,$(subst %s,$(kind),$(eco_flow)))
+	mkdir -p $(eco_results)
+	cp $(flow_results)/6_final.odb $(eco_results)/6_0_base.odb
+	cp $(flow_results)/6_final.sdc $(eco_results)/6_0_base.sdc
+	cp $(flow_results)/6_final.sdc $(eco_results)/5_route.sdc
+	cp $(flow_results)/6_final.sdc $(eco_results)/6_1_fill.sdc
+	cp $(flow_results)/scan_chains.tsv $(eco_results)/scan_chains.tsv
+	$(eco_make) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -f $@
+
+eco-edit: $(eco_results)/6_1_fill.odb
+
+$(eco_results)/6_final.def: $(eco_results)/6_1_fill.odb
+	$(eco_make) do-6_final.sdc do-6_report
+
+$(eco_results)/6_final.gds: $(eco_results)/6_final.def
+	$(eco_make) do-gds
+
+eco-layout: $(eco_results)/6_final.gds

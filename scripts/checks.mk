@@ -64,6 +64,7 @@ four-state-bad:
 # The workload runs once to find the bench's windows, then once more for each
 # window with activity recorded from its start to its end.
 POWER_DIR ?= $(CHECKS_DIR)/idle_power
+POWER_BENCH ?= tb/meander_tb.sv
 POWER_NETLIST = $(or $(NETLIST),$(CHECKS_RESULTS)/6_final.v)
 POWER_SPEF = $(or $(SPEF),$(wildcard $(basename $(POWER_NETLIST)).spef))
 
@@ -82,7 +83,7 @@ idle-power: idle-power-activity
 idle-power-activity:
 	mkdir -p $(POWER_DIR)
 	rm -f $(POWER_DIR)/*.saif $(POWER_DIR)/windows.sh
-	printf '%s\n' $(check_models) $(POWER_NETLIST) tb/meander_tb.sv >$(POWER_DIR)/files.f
+	printf '%s\n' $(check_models) $(POWER_NETLIST) $(POWER_BENCH) >$(POWER_DIR)/files.f
 	$(call check_sim_netlist,$(POWER_DIR)/files.f,meander_tb) +test=workload >$(POWER_DIR)/workload.log 2>&1
 	python3 scripts/idle_power.py windows $(POWER_DIR)/workload.log $(POWER_DIR)/windows.sh
 	. $(POWER_DIR)/windows.sh && \

@@ -1,0 +1,26 @@
+#!/usr/bin/env python3
+"""Write the design description of the late change's patched copy."""
+
+import json
+import sys
+from pathlib import Path
+
+source, folder = Path(sys.argv[1]), sys.argv[2].rstrip("/")
+design = json.loads(source.read_text())
+
+
+def moved(path):
+    return f"{folder}/{path}"
+
+
+# Sources, bench and its data live in the copy; constraints and the flow stay
+design["files"] = [moved(path) for path in design["files"]]
+design["inc"] = [moved(path) for path in design["inc"]]
+design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
+design["bench"]["inc"] = [moved(path) for path in design["bench"]["inc"]]
+design["bench"]["data"] = [moved(path) for path in design["bench"]["data"]]
+design["spec"] = moved(design["spec"])
+design["model"] = moved(design["model"])
+
+json.dump(design, sys.stdout, indent=2)
+print()
