@@ -145,9 +145,10 @@ eco-equiv: eco-synth
 	    EQUIV_NETLIST=$(eco_results)/6_final.v EQUIV_SCAN=1
 
 eco-checks: $(ECO_DESIGN)
-	$(MAKE) -k $(ECO_OWN_CHECKS) flow_results=$(eco_results) CHECKS_RESULTS=$(eco_results) \
+	$(MAKE) -k $(ECO_OWN_CHECKS) CHECK_RESULTS=$(eco_results) CHECKS_RESULTS=$(eco_results) \
 	    CHECKS_DIR=$(BUILD)/eco/checks FLOORPLAN_DEFS=$(eco_results)/6_final.def \
-	    FOUR_STATE_RTL="$(ECO_RTL)" POWER_BENCH=$(ECO_SRC)/tb/meander_tb.sv
+	    FINAL_NETLIST=$(eco_results)/6_final.v FOUR_STATE_RTL="$(ECO_RTL)" \
+	    POWER_BENCH=$(ECO_SRC)/tb/meander_tb.sv
 
 # Unit testbenches
 UNIT_BENCHES := $(notdir $(basename $(wildcard tests/units/*_tb.sv)))

@@ -646,3 +646,32 @@ priority over the new rule: such a bin writes back its new phase and writes
 base revision prepares for this without a new port, macro or clock. The faded
 flag and the reference-valid flag travel with each bin to both stores' write
 paths, and the old reference word is held in a register until its write-back.
+
+The change is written as ``eco/rtl.patch`` on a copy of the RTL and made on
+the routed base layout by ``flow/eco.tcl``. It works as follows.
+
+* Reference store. The held word still takes every bin's new phase, and the
+  write-back leaves a kept lane out with the store's bit-write mask. Each bin's
+  lane-write bit is ``!(faded && reference_valid)``. The bits of a group's
+  first three lanes wait in ``lane_writes``, the group's four bits move to
+  ``write_lanes`` with its last bin, like the write address, and to
+  ``store_lanes`` with the word, like the write data. ``store_lanes`` drives
+  the mask, sixteen bits a lane. A kept lane's field in the store therefore
+  holds the phase of the last sweep in which the bin was not faded.
+* Unwrap. A faded bin with a reference takes its stored difference in place
+  of the new one, so its step is zero and its word is written back unchanged.
+  The select (``stage_hold``) is registered one stage early, because the path
+  through the turn count has little slack.
+* CONFIG reads revision 1 in bits 15:8.
+
+For example, take bin 40 with a fade floor of 300 and magnitudes 500, 120,
+450 in three sweeps. In the second sweep its lane is masked, so the store
+keeps the first sweep's phase, and ``U`` stays at the first sweep's value. In
+the third sweep its difference is taken against the first sweep's phase, and
+``U`` moves on from there. The packed output word still carries the faded
+flag in every sweep.
+
+The change needs no new port, macro or clock, 11 registers and 26 gates in
+each phase unit, 1 register and 19 gates in the unwrap, and 6 gates in the
+register file. The registers are spare flops of the base layout, which sit on
+the right clock branches and in the scan chains already.

@@ -73,12 +73,14 @@ layout: gds
 $(flow_results)/%.def: $(flow_results)/%.odb
 	ODB_FILE=$< DEF_FILE=$@ $(OPENROAD_EXE) -no_init -exit $(FLOW_HOME)/scripts/write_def.tcl
 
-FLOORPLAN_DEFS ?= $(flow_results)/2_floorplan.def $(flow_results)/3_place.def
+# The checks read the base layout unless CHECK_RESULTS names another
+CHECK_RESULTS ?= $(flow_results)
+FLOORPLAN_DEFS ?= $(CHECK_RESULTS)/2_floorplan.def $(CHECK_RESULTS)/3_place.def
 
 check-floorplan: $(FLOORPLAN_DEFS)
 	for def in $^; do \
 	    DEF_FILE=$$def \
-	    SCAN_CHAINS_FILE=$(flow_results)/scan_chains.tsv \
+	    SCAN_CHAINS_FILE=$(CHECK_RESULTS)/scan_chains.tsv \
 	    FLOW_CONFIG=flow/config.mk \
 	    LEF_FILES="$(flow_lefs)" \
 	    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl || exit 1; \
@@ -98,17 +100,17 @@ check-floorplan-bad: $(flow_results)/3_place.def
 # tree before routing, on placement estimates)
 CLOCK_TREE_STAGE ?= 6_final
 
-check-clock-tree: $(flow_results)/$(CLOCK_TREE_STAGE).def
+check-clock-tree: $(CHECK_RESULTS)/$(CLOCK_TREE_STAGE).def
 	DEF_FILE=$< \
-	    SDC_FILE=$(flow_results)/$(CLOCK_TREE_STAGE).sdc \
-	    SPEF_FILE=$(wildcard $(flow_results)/$(CLOCK_TREE_STAGE).spef) \
+	    SDC_FILE=$(CHECK_RESULTS)/$(CLOCK_TREE_STAGE).sdc \
+	    SPEF_FILE=$(wildcard $(CHECK_RESULTS)/$(CLOCK_TREE_STAGE).spef) \
 	    RC_FILE=$(flow_platform)/setRC.tcl \
 	    LEF_FILES="$(flow_lefs)" \
 	    LIB_FILES="$(flow_slow_libs)" \
 	    $(OPENROAD) -no_init -exit scripts/clock_tree_report.tcl
 
 # The check must fail on a skew limit of 10 ps
-check-clock-tree-bad: $(flow_results)/$(CLOCK_TREE_STAGE).def
+check-clock-tree-bad: $(CHECK_RESULTS)/$(CLOCK_TREE_STAGE).def
 	! SKEW_LIMIT=0.01 $(MAKE) --no-print-directory check-clock-tree
 
 floorplan-image: $(flow_results)/3_place.def

@@ -296,7 +296,7 @@ if {$placed == 0} {
             }
             set inst [$driver getInst]
             set cell [[$inst getMaster] getName]
-            if {[string match sg13g2_buf_* $cell]} {
+            if {[string match sg13g2_buf_* $cell] || [string match sg13g2_dlygate* $cell]} {
                 set net [[$inst findITerm A] getNet]
             } elseif {[string match sg13g2_inv_* $cell]} {
                 set net [[$inst findITerm A] getNet]
@@ -387,8 +387,10 @@ if {$placed == 0} {
         fail "scan enable reaches $enables of $flops chain flops"
     }
 
+    # The spare flops join the chains near their stores after the chains are
+    # cut, so a chain may be up to 2% longer than the even share.
     set lengths [lsort -integer $lengths]
-    if {[lindex $lengths end] - [lindex $lengths 0] > 1} {
+    if {[lindex $lengths end] - [lindex $lengths 0] > 1 + 0.02 * [lindex $lengths 0]} {
         fail "core_clk chains range from [lindex $lengths 0] to [lindex $lengths end] flops"
     }
 }
