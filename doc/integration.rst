@@ -62,17 +62,114 @@ registered next to its pin.
 The ports were timed with an ``sg13g2_buf_4`` driving each input and 20 fF on
 each output.
 
+The hand-off SDC of each mode (``meander_func.sdc`` and ``meander_shift.sdc``)
+has these port delays resolved to numbers from the routed layout's mean clock
+arrival, and each revision has its own, because each has its own clock tree.
+Every delay is a plain number given against the clock pin of one register
+whose arrival lies nearest the mean at the slow, typical and fast corners
+(``-reference_pin``), so the delay follows the routed tree at each corner. The
+files source no script and read no environment variable. Read alone on the
+routed layout, one corner per session, they give the same worst setup and hold
+slack for every clock as the block's own constraints, within 1.4 ps on the
+base revision.
+
+Latency
+-------
+
+The packet builder can timestamp the phase words by a fixed offset. We count
+in core cycles from the ADC handshake of a sub-sweep's last sample to the
+output handshake of its bin 255, with ``m_axis_phase_tready`` high. That
+offset is ``LATENCY_CYCLES`` = 584 cycles, and every sub-sweep lies within two
+cycles of it. The testbench measures 582 to 586 cycles on the RTL, and
+sub-sweep 12 is the late one (*Meander-OFDR interface*, "Latency", and
+*Top-level testbench*, "Checks"). A stall of the phase stream delays the words
+behind it by the length of the stall, so the fixed offset holds only while the
+packet builder keeps up.
+
 Pins and supplies
 -----------------
 
 The ADC stream enters on the west edge, the phase stream leaves on the east
 edge, and the AXI4-Lite, clock and reset pins are on the north edge. Scan pins
-are on the south edge. Signals use Metal1 to Metal5. The supply pins are the
-vertical TopMetal1 straps, at most 100 um apart. TopMetal2 is free for the
-chip's own grid, which should join the straps along their length. The block's
-share of the static IR-drop budget is 3% per rail, since the drops of the
-block and the chip add. The chip's grid must keep its own drop to the straps
-within the rest of its budget.
+are on the south edge. Signals use Metal1 to Metal5.
+
+The supply pins are the block's vertical TopMetal1 straps, 2.2 um wide, which
+run the full height of the die. The VSS straps are centred at
+x = 23.68 um + 75.6 k and each VDD strap 37.8 um to the right of a VSS strap,
+32 straps of each net. Three short VDD straps beside stacked SRAMs are
+pins as well, at x = 17.42 um (y = 634.41 to 998.55 um) and at x = 1,599.74 um
+(y = 634.41 to 726.39 um and 899.01 to 998.55 um). TopMetal2 carries nothing
+in the block and is left to the chip.
+
+Chip grid
+~~~~~~~~~
+
+We expect the chip to feed the block from horizontal TopMetal2 straps across
+the TopMetal1 straps, with TopVia2 cuts wherever a TopMetal2 strap crosses a
+strap of its own net. Positions are given from the block's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Layer and direction
+     - TopMetal2, horizontal
+   * - Strap width
+     - 10 um
+   * - Pitch of each net
+     - 150 um
+   * - VDD strap centres
+     - y = 30 um + 150 k (k = 0 to 10)
+   * - VSS strap centres
+     - y = 105 um + 150 k (k = 0 to 10)
+   * - Landing
+     - every TopMetal1 strap of the same net that the strap crosses
+
+A 10 um strap of TopMetal2 (14.5 mohm per square) has 1.45 mohm per um and
+may carry 160 mA at the kit's 16 mA per um of width, more than the block's
+whole supply current of about 108 mA. Each crossing with a 2.2 um TopMetal1
+strap holds a column of five TopVia2 cuts. The chip's VDD straps land 355
+times, 11 times on each full VDD strap, twice on the short strap at
+x = 17.42 um and once at x = 1,599.74 um. Its VSS straps land 352 times, 11
+times on each VSS strap.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The specification allows a static drop of 3% per rail from the chip's supply
+to the cells, and the drops in the chip's grid and in the block add. Sign-off
+judges the block alone. It feeds each rail at exactly the crossings above, as
+ideal sources on the TopMetal1 straps, and measures the drop from there to
+every cell at the typical corner (1.2 V), with the 129.2 mW of the testbench's
+sustained workload. ``scripts/supply_feed.tcl`` writes the crossings into the
+sign-off configuration from the routed DEF, and the revision after the late
+change uses the same ones, because its grid is frozen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Drop
+     - Worst cell
+   * - VDD
+     - 0.112% (1.34 mV)
+     - (30.7, 1163.74) um, at the west edge
+   * - VSS
+     - 0.086% (1.03 mV)
+     - (1583.98, 1530.61) um, a clock buffer of engine 1's FFT
+
+Nearly all of this drop lies below the TopMetal1 straps, in the via stacks
+and along the Metal1 rails between straps, so it hardly depends on where the
+chip's straps fall. With the straps half a pitch away (VDD at
+y = 105 um + 150 k) the block measured 0.106% and 0.076%, and fed along the
+whole length of every strap it measured 0.105% and 0.076%.
+
+We take 0.5% per rail for the block, over four times what it measures, to
+cover the other corners and activity above the workload's average, which
+sign-off does not measure. That leaves 2.5% per rail to the chip's grid, from
+its supply pads to the crossings, and the chip must hold its own grid to
+that.
 
 Test
 ----
@@ -83,10 +180,74 @@ on ``core_clk`` and chain 16 on ``adc_clk``. ``test_mode`` opens every clock
 gate and takes each reset straight past its synchronizer, so it must be low
 in functional operation.
 
-The late change
----------------
+``test_mode`` may change only while the resets are asserted. It selects
+between bypass and synchronizer for both the core reset and the AXI4-Lite
+reset, and the two meet at the AXI4-Lite registers. Synthesis therefore
+reports two paths of opposite sense from ``test_mode`` to those registers'
+resets, and a change of ``test_mode`` while the block runs can glitch them.
 
-The base revision only flags faded bins. The revision after the late change
-keeps the faded bin's old reference phase and holds its unwrapped phase. It
-has the same ports, pins, clocks and timing, and ``CONFIG`` shows which
-revision is present.
+Hand-off views
+--------------
+
+Each revision is handed over as one set of files, all made from its own routed
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - File
+     - Content
+   * - ``meander.gds``
+     - layout, with filler cells in the rows and no metal fill
+   * - ``meander.lef``
+     - abstract with the pins, and every layer up to TopMetal1 blocked over
+       the block
+   * - ``meander.v``
+     - routed netlist
+   * - ``meander.spef``
+     - parasitics of the routed layout
+   * - ``meander_slow.lib``, ``meander_typ.lib``, ``meander_fast.lib``
+     - timing models of the functional mode at 1.08 V and 125 C, 1.20 V and
+       25 C, and 1.32 V and -40 C (the kit's SRAM views at -55 C)
+   * - ``meander_func.sdc``, ``meander_shift.sdc``
+     - constraints of each mode, with resolved port delays
+
+Each timing model is written in a session of its own, from the functional SDC
+without its driving cells, so that the chip's own drivers count in their
+place. Its library name carries the revision and the corner (for example
+``meander_base_slow``). Against flat timing of the routed layout under the same
+port constraints, the models give the output arcs within 1 ps and are
+pessimistic on input setup and hold, by up to 0.21 ns at the slow corner and
+0.09 ns at the fast one. We compared the ADC and phase stream ports of the
+base revision.
+
+Every model rests on the parasitics in ``meander.spef``, one extraction of the
+routed layout, and its library comment says so. The layout flow's platform
+for IHP SG13G2 has a single set of RC rules, so the fast and slow views use
+the same wires (the same SPEF) and differ only in the corner of their cells. The
+PDK also carries minimum, nominal and maximum rule files made from Magic's
+technology file, but their nominal set is not the one that the layout was
+extracted with, so we left them out. Sign-off times the block's slow and fast
+corners on wires of its own. On the base revision it found 0.57 ns of setup
+slack at the slow corner, where the wires of these views give 0.66 ns.
+
+Metal fill and density belong to the chip. The block's GDS has no fill, and
+its density was not checked on the block alone.
+
+Revisions
+---------
+
+Two revisions are delivered. The base revision only flags faded bins. In the
+revision after the late change, a faded bin with a reference also keeps its
+old reference phase in the packed write-back and enters the unwrap with zero
+difference, so that its unwrapped phase holds (see the specification, "The
+late change"). At the ports and registers the two revisions differ only in
+that fade rule and in the revision field of ``CONFIG`` (bits 15:8), which reads
+0 in the base revision and 1 after the late change. Ports, pins, clocks, port
+budgets and latency are the same.
+
+The late change is an edit of the routed base layout, so each revision has its
+own GDS, netlist, parasitics, timing models and SDC, and their reference
+registers for the port delays can differ. The views of one revision must not
+be mixed with those of the other.
