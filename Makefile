@@ -70,7 +70,7 @@ ci:
 	signoff run signoff/meander.toml --early $(EARLY_INPUT) --out $(BUILD)/signoff/ci_early
 	$(if $(FLOW_CI_TARGET),signoff run signoff/meander.toml --only $(CI_LAYOUT_CHECKS) --out $(BUILD)/signoff/ci_layout)
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_NETLIST) EQUIV_SCAN=$(if $(filter $(SYNTH_NETLIST),$(FINAL_NETLIST)),0,1)
-	$(MAKE) eco-layout eco-synth
+	$(MAKE) eco-units eco-layout eco-synth
 	signoff run signoff/meander_eco.toml --only design,bench --out $(BUILD)/signoff/ci_eco_function
 	signoff run signoff/meander_eco.toml --only $(CI_LAYOUT_CHECKS),frozen --out $(BUILD)/signoff/ci_eco_layout
 	$(MAKE) eco-equiv
@@ -107,11 +107,13 @@ four-state-netlist:
 
 # Late change
 # The patches in eco/ apply to a copy of the sources under build/, whose cases
-# are written again by the patched generator, at the second revision.
+# are written again by the patched generator, at the second revision. The copy
+# also holds the unit testbenches with their models and vectors.
 ECO_SRC := $(BUILD)/eco/src
 ECO_DESIGN := $(BUILD)/eco/design.json
 ECO_INPUTS := $(wildcard eco/*.patch) $(RTL) tb/meander_tb.sv tests/cases/gen_cases.py \
-              $(wildcard model/*.py) design.json doc/specification.rst scripts/eco_design.py
+              $(wildcard model/*.py) design.json doc/specification.rst scripts/eco_design.py \
+              $(wildcard tests/units/* tests/models/* tests/cases/units/*)
 
 .PHONY: eco-sources
 
@@ -122,6 +124,8 @@ $(ECO_DESIGN): $(ECO_INPUTS)
 	mkdir -p $(ECO_SRC)/tests/cases $(ECO_SRC)/doc
 	cp -r rtl tb model design.json $(ECO_SRC)/
 	cp tests/cases/gen_cases.py $(ECO_SRC)/tests/cases/
+	cp -r tests/units tests/models $(ECO_SRC)/tests/
+	cp -r tests/cases/units $(ECO_SRC)/tests/cases/
 	cp doc/specification.rst $(ECO_SRC)/doc/
 	for patch in $(sort $(wildcard eco/*.patch)); do \
 	    patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet <$$patch; \
@@ -149,6 +153,15 @@ eco-checks: $(ECO_DESIGN)
 	    CHECKS_DIR=$(BUILD)/eco/checks FLOORPLAN_DEFS=$(eco_results)/6_final.def \
 	    FINAL_NETLIST=$(eco_results)/6_final.v FOUR_STATE_RTL="$(ECO_RTL)" \
 	    POWER_BENCH=$(ECO_SRC)/tb/meander_tb.sv
+
+# Unit testbenches of the copy, on the copy's RTL
+# The unit rule below names its files relative to the folder it runs in, so it
+# runs inside the copy, with this Makefile and its includes from the checkout.
+.PHONY: eco-units
+
+eco-units: $(ECO_DESIGN)
+	$(MAKE) -k -C $(ECO_SRC) -f $(CURDIR)/Makefile -I $(CURDIR) units \
+	    UNIT_DIR=$(abspath $(BUILD))/eco/units
 
 # Unit testbenches
 UNIT_BENCHES := $(notdir $(basename $(wildcard tests/units/*_tb.sv)))

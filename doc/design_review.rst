@@ -147,10 +147,13 @@ Second review
        garbage.
      - high
      - A missing reference takes priority over the fade rule: the new phase is
-       written back and ``U`` is set to 0. The reference-valid flag travels
-       with each bin to both stores' write paths in the base revision.
-     - The late change's own bench run, with fading in the first sweep
-       (written with the change).
+       written back and ``U`` is set to 0. The base revision carries the
+       reference-valid flag with each bin to the phase unit's result stage
+       and the unwrap's write path, and the late change writes a kept lane
+       only when the flag is set.
+     - The late change's bench run ``late_change`` (a bin faded in the first
+       sweep after the engines are enabled), and ``fade`` and
+       ``first_sweep`` at revision 1.
    * - DR-13
      - A sweep start at sample 3000 reloads the frame counters while engine 1
        still holds the complete sub-sweep 9 in its FFT, so that sub-sweep's

@@ -275,7 +275,7 @@ spare scan flops at the center of the cells that drive the store's address,
 data and enable pins. Every site gets a common mix of 28 gates (NAND, NOR,
 AND, OR, XOR, MUX2, AOI21, OAI21, inverters and buffers). The unwrap store
 gets 18 more MUX2 and 2 more AND2, and each reference store 10 more MUX2, 4
-AND3 and 8 delay cells. Gate inputs are tied, and the gates are marked
+AND3, 4 delay cells, 8 BUF2 and 4 more BUF1. Gate inputs are tied, and the gates are marked
 dont_touch.
 
 Each site has 12 spare flops. Four take the store's own clock and eight the
@@ -303,9 +303,10 @@ in the ECO script (``flow/eco.tcl``):
      - The change uses
      - Spares
    * - Each reference store
-     - 11 MUX2, 4 AND3, 2 inverters, 1 NAND2, 8 delay cells, 4 flops on the
-       store clock and 7 on ``datapath_clk``
-     - 12 MUX2, 4 AND3, 4 inverters, 4 NAND2, 8 delay cells, 4 + 8 flops
+     - 11 MUX2, 4 AND3, 2 inverters, 1 NAND2, 4 delay cells, 8 BUF2, 4 BUF1,
+       4 flops on the store clock and 7 on ``datapath_clk``
+     - 12 MUX2, 4 AND3, 4 inverters, 4 NAND2, 4 delay cells, 8 BUF2, 6 BUF1,
+       4 + 8 flops
    * - Unwrap store
      - 16 MUX2, 1 AND2, 2 buffers, 1 flop on ``unwrap_clk``
      - 20 MUX2, 4 AND2, 2 buffers, 4 + 8 flops

@@ -139,6 +139,14 @@ Phase stream word
    * - 7:0
      - bin number
 
+In revision 1 (``CONFIG`` bits 15:8 read 1) a bin with ``faded`` set and
+``no_reference`` clear repeats its previous unwrapped phase, and its
+reference stays the phase of the last sweep in which it was not faded or had
+no reference, so its next difference is taken against that older phase. A bin with
+``no_reference`` set reads 0 and takes the new phase as its reference, faded
+or not. In revision 0 every bin takes its new phase as its reference. The
+specification's section *The late change* gives the rule in full.
+
 Registers
 ---------
 

@@ -643,9 +643,9 @@ reference phase in the packed write-back, and enters the unwrap with zero
 difference, so that its unwrapped phase holds. A missing reference takes
 priority over the new rule: such a bin writes back its new phase and writes
 ``U = 0``, faded or not, because its old reference word was never written. The
-base revision prepares for this without a new port, macro or clock. The faded
-flag and the reference-valid flag travel with each bin to both stores' write
-paths, and the old reference word is held in a register until its write-back.
+base revision carries the faded and reference-valid flags with each bin to
+the phase unit's result stage and to the unwrap's write path, so the change
+needs no new port, macro or clock.
 
 The change is written as ``eco/rtl.patch`` on a copy of the RTL and made on
 the routed base layout by ``flow/eco.tcl``. It works as follows.
@@ -656,8 +656,9 @@ the routed base layout by ``flow/eco.tcl``. It works as follows.
   first three lanes wait in ``lane_writes``, the group's four bits move to
   ``write_lanes`` with its last bin, like the write address, and to
   ``store_lanes`` with the word, like the write data. ``store_lanes`` drives
-  the mask, sixteen bits a lane. A kept lane's field in the store therefore
-  holds the phase of the last sweep in which the bin was not faded.
+  the mask (``A_BM``, a bit is written when 1), sixteen bits a lane. A kept
+  lane's field in the store therefore holds the phase of the last sweep in
+  which the bin was not faded or had no reference.
 * Unwrap. A faded bin with a reference takes its stored difference in place
   of the new one, so its step is zero and its word is written back unchanged.
   The select (``stage_hold``) is registered one stage early, because the path
@@ -671,7 +672,8 @@ the third sweep its difference is taken against the first sweep's phase, and
 ``U`` moves on from there. The packed output word still carries the faded
 flag in every sweep.
 
-The change needs no new port, macro or clock, 11 registers and 26 gates in
-each phase unit, 1 register and 19 gates in the unwrap, and 6 gates in the
-register file. The registers are spare flops of the base layout, which sit on
+The change takes 11 registers and 34 gates in each phase unit (11
+multiplexers, 4 lane selects, the lane-write NAND, 2 inverters, 4 tap
+buffers, and 4 delay cells and 8 buffers for the mask), 1 register and 19
+gates in the unwrap, and 6 gates in the register file. The registers are spare flops of the base layout, which sit on
 the right clock branches and in the scan chains already.

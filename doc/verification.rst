@@ -171,3 +171,47 @@ Some effects are not covered. The simulation has no delays, so glitch power
 is not counted. The routed netlist lacks the antenna diodes that its SPEF
 names, and the tool drops those 48 references with a warning. Only the
 typical corner is reported.
+
+Revision 1 unit testbench
+-------------------------
+
+For the late change, patches in ``eco/`` turn the phase unit's and the unwrap
+unit's testbenches in the copy of the sources into revision 1 benches. ``make eco-units`` builds the
+copy and runs all its unit testbenches on its RTL. The bench sends eight
+sweeps of sub-sweeps 0, 7 and 14 with a new fade floor in each (3000, 1300,
+700, 12000, 300, 2400, 1300 and 0), so bins fade and recover. Its own
+reference takes a bin's new phase unless the bin is faded and has a valid
+reference, and every difference of the next sweep is checked against it. That
+shows the lanes that the store wrote and kept, without reading the SRAM model.
+Bins are 1 to 7 idle cycles apart, and half of them come at the full rate of
+one idle cycle, because only then can a bin pass while a later group's read
+holds a write-back off. The bench counts those cycles from the unit's
+write-back handshake, and fails unless at least one of them sees a passing bin
+whose lane-write bit differs from that of the waiting word. The last sweep's
+write-back is not checked, because no sweep follows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - RTL
+     - Result
+   * - revision 1
+     - pass, 6,144 bins, 2,211 lanes kept, 1,962 differences taken against a
+       kept phase, 75 cycles of write-back wait with a bin passing, 21 of them
+       with another lane-write bit
+   * - base revision
+     - fail with 1,906 errors, the first being ``bin 13 of sub-sweep 0:
+       difference 31122, expected 56538``
+   * - revision 1 with the first three lane-write bits taken when the write
+       is issued
+     - fail with 25 errors, the first being ``bin 32 of sub-sweep 0:
+       difference 45374, expected 15608``
+
+Ten further seeds passed on revision 1 with 66 to 105 wait cycles, 19 to 30
+of them with another bit. A second patch gives the unwrap unit's testbench the
+revision 1 rule (a faded bin with a reference takes a zero step). It checks
+2,048 words on revision 1 without error, and fails on the base revision's
+unwrap with 281 errors, 187 of them faded bins with a reference and 94 later
+words of the same bins. The other unit testbenches run unchanged in the copy
+and pass.

@@ -247,12 +247,13 @@ foreach engine {u_engine0 g_engine1.u_engine1} {
     set store_gate [clock_gate [pin_net $macro A_CLK]]
     set datapath_gate [clock_gate [pin_net [flop $phase.out_index\[0\]] CLK]]
 
-    set result_valid [source_net [flop $phase.out_valid] D]
+    # Nets that already drive near eight loads are tapped through a buffer
+    set result_valid [eco_drive sg13g2_buf_1 [dict create A [source_net [flop $phase.out_valid] D]] $phase.eco_result_valid]
     set result_faded [pin_net [flop $phase.out_faded] D]
     set result_reference_valid [pin_net [flop $phase.out_reference_valid] D]
-    set lane_low [source_net [flop $phase.out_index\[0\]] D]
-    set lane_high [source_net [flop $phase.out_index\[1\]] D]
-    set issue_write [source_net [flop $phase.store_write] D]
+    set lane_low [eco_drive sg13g2_buf_1 [dict create A [source_net [flop $phase.out_index\[0\]] D]] $phase.eco_lane_low]
+    set lane_high [eco_drive sg13g2_buf_1 [dict create A [source_net [flop $phase.out_index\[1\]] D]] $phase.eco_lane_high]
+    set issue_write [eco_drive sg13g2_buf_1 [dict create A [source_net [flop $phase.store_write] D]] $phase.eco_issue_write]
 
     # Lane decode
     set lane_write [eco_drive sg13g2_nand2_1 [dict create A $result_faded B $result_reference_valid] $phase.eco_lane_write]
@@ -279,11 +280,14 @@ foreach engine {u_engine0 g_engine1.u_engine1} {
     }
 
     # Bit mask, eight pins to a driver
-    # The drivers are delay cells, because the store's mask pins need more
-    # hold time than a buffer gives behind the flop.
+    # Each lane goes through a delay cell first, because the store's mask
+    # pins need more hold time than a buffer gives behind the flop.
     for {set bit 0} {$bit < 64} {incr bit 8} {
         set lane [expr {$bit / 16}]
-        set mask [eco_drive sg13g2_dlygate4sd3_1 [dict create A [lindex $store_lanes $lane]] $phase.eco_write_mask_$bit]
+        if {$bit % 16 == 0} {
+            set delayed [eco_drive sg13g2_dlygate4sd3_1 [dict create A [lindex $store_lanes $lane]] $phase.eco_write_lane_$lane]
+        }
+        set mask [eco_drive sg13g2_buf_2 [dict create A $delayed] $phase.eco_write_mask_$bit]
         for {set pin $bit} {$pin < $bit + 8} {incr pin} {
             move_pin [$macro findITerm A_BM\[$pin\]] $mask
         }

@@ -22,8 +22,8 @@ set gate_mix {
 # reference store, so those sites get more than the common mix.
 set site_mix {
     u_unwrap_u_store {sg13g2_mux2_1 18 sg13g2_and2_1 2}
-    u_engine0_u_phase_u_reference {sg13g2_mux2_1 10 sg13g2_and3_1 4 sg13g2_dlygate4sd3_1 8}
-    u_engine1_u_phase_u_reference {sg13g2_mux2_1 10 sg13g2_and3_1 4 sg13g2_dlygate4sd3_1 8}
+    u_engine0_u_phase_u_reference {sg13g2_mux2_1 10 sg13g2_and3_1 4 sg13g2_dlygate4sd3_1 4 sg13g2_buf_2 8 sg13g2_buf_1 4}
+    u_engine1_u_phase_u_reference {sg13g2_mux2_1 10 sg13g2_and3_1 4 sg13g2_dlygate4sd3_1 4 sg13g2_buf_2 8 sg13g2_buf_1 4}
 }
 
 # Flops on the store's own clock, and on the clock of the unit's datapath,
