@@ -175,3 +175,102 @@ Second review
        asynchronous reset.
      - ``reset_axil`` and ``reset_adc`` for the outcome; the structure is
        held by the sign-off crossing check on the netlist.
+
+Closure and the late change
+---------------------------
+
+The closure of the base revision at the head commit, the late change's plan
+and its first build were read in the same way. The late change's plan was
+given to a reviewer who had no part in it, with the requirements, the
+specification and the patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-15
+     - The outline was not among the sign-off goals, so a later layout could
+       grow the die without a check failing.
+     - medium
+     - The outline stated at RTL freeze (3,973,188 um2) is a locked goal of
+       at most 3,973,200 um2, and the late change keeps the outline under
+       ``[frozen]``.
+     - The goals and frozen checks of both revisions (R12).
+   * - DR-16
+     - Sign-off fed the grid at every TopMetal1 strap along its whole length,
+       so its 0.105% drop says nothing about the chip's real feed points.
+     - medium
+     - The integration notes state the chip grid the block expects, and
+       sign-off feeds each rail only at its 355 or 352 TopMetal2 crossings.
+       The drop is 0.112% on VDD and 0.086% on VSS, and the block takes 0.5%
+       of the 3%.
+     - R08, and the ir check of both revisions (R12).
+   * - DR-17
+     - The spare flops sat on clock leaves but in no scan chain, so they were
+       untested and an edit that used one had to stitch it.
+     - medium
+     - Each spare flop joins the chain after the nearest chained flop on its
+       clock net, in the base layout.
+     - The scan shift and floorplan checks of both layouts (R12).
+   * - DR-18
+     - The spare mix held 2 multiplexers and no flop on a datapath clock at
+       each site, against 16 multiplexers in the unwrap and seven lane
+       registers on ``datapath_clk`` in each phase unit that the late change
+       needs.
+     - high
+     - The mix is sized from the late change, site by site (*Floorplan*,
+       "Spare cells").
+     - R11: the edit used 109 spares and added 7 cells.
+   * - DR-19
+     - The flush-pacing credit cap of the framer could be removed without a
+       failing run, because no word was timed after a long output stall
+       during a flush.
+     - medium
+     - A directed phase of ``backpressure`` stalls the output during a flush
+       and times every word after it against the model.
+     - ``backpressure`` and the mutant check.
+   * - DR-20
+     - The late change's copy of the bench still expected revision 0, so 9 of
+       its 11 runs disagreed with revision 1 and ``tables`` failed on
+       ``CONFIG``.
+     - high
+     - ``eco/tb.patch`` sets the bench and the case generator to revision 1
+       and adds the run ``late_change``.
+     - The bench of ``meander-eco``.
+   * - DR-21
+     - No test made the reference store's write-back wait behind a later
+       group's read while the lane-write bits moved on, so their alignment
+       with the word was untested (0 to 1 such cycles in the top-level runs).
+     - low
+     - A revision 1 unit bench of the phase unit sends half its bins one idle
+       cycle apart and counts the waits.
+     - ``make eco-units`` (75 waits, 21 with another lane-write bit).
+   * - DR-22
+     - The specification said the base revision held a faded bin's old
+       reference word until its write-back, but the held word takes every
+       new phase, and the kept-lane rule left out bins without a reference.
+     - low
+     - The section *The late change* describes the bit-write mask and the
+       priority rule as built.
+     - Reading the specification against ``eco/rtl.patch``.
+   * - DR-23
+     - The interface description gave no revision 1 rule for the phase word,
+       so revision 1 could not be verified from the ports.
+     - low
+     - *Phase stream word* gives the rule for faded bins with and without a
+       reference.
+     - ``late_change``, ``fade`` and ``first_sweep`` at revision 1.
+   * - DR-24
+     - The first form of the late change gated the update enable of the 256
+       held-word registers. The faded compare then ran in front of their
+       decode tree, and the edited layout missed setup by 1.015 ns.
+     - high
+     - The held word takes every new phase, and the store's bit-write mask
+       leaves a kept lane out of the write-back, through three small
+       registers.
+     - R09 to R11.

@@ -1,18 +1,10 @@
-# Late change on the routed base layout
-#
-# A faded bin with a reference keeps its old phase in the reference store and
-# writes its unwrapped phase back unchanged, and CONFIG reads revision 1. The
-# edit finds its nets by the registers that the RTL names, takes spare cells
-# where one of the right kind is near, and leaves macros, pins, the grid and
-# the clock tree as they are.
+# Late change, made on the routed base layout
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_base.odb 6_0_base.sdc
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
-set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
 set ::eco_cells {}
 set ::eco_nets {}
 set ::eco_spares {}
