@@ -231,8 +231,11 @@ specification and the patch.
        failing run, because no word was timed after a long output stall
        during a flush.
      - medium
-     - A directed phase of ``backpressure`` stalls the output during a flush
-       and times every word after it against the model.
+     - A directed phase of ``backpressure`` stalls the output for 400 and
+       for 460 cycles at the same point of two flushes. Every word after
+       each stall must leave at the same offset from the stall's end in both,
+       within two cycles, and every word's value is checked against the
+       model. The specification now states the accumulator's cap of 100.
      - ``backpressure`` and the mutant check.
    * - DR-20
      - The late change's copy of the bench still expected revision 0, so 9 of

@@ -322,9 +322,12 @@ flush.
 Flush steps carry zero samples and are paced at the sample rate by a
 fractional counter. From the cycle after the sweep's last step, an accumulator
 adds 25 in every core cycle; a flush step may be taken in a cycle in which it is
-at least 26, and then takes 26 off. The four cycles of waiting are therefore
-made up by back-to-back steps at the start of the flush, and the last two
-sub-sweeps of a sweep have the same latency as the others. A flush is 546
+at least 26, and then takes 26 off. The accumulator holds at most 100 (four
+cycles' worth), so a flush that backpressure has stopped resumes at the sample
+rate after at most four back-to-back steps, never with a burst. The four
+cycles of waiting are therefore made up by back-to-back steps at the start of
+the flush, and the last two sub-sweeps of a sweep have the same latency as the
+others. A flush is 546
 steps, enough for both engines' last kept frames to leave the FFT.
 
 A sweep start that arrives while a flush runs waits at the head of the input

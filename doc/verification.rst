@@ -172,6 +172,48 @@ is not counted. The routed netlist lacks the antenna diodes that its SPEF
 names, and the tool drops those 48 references with a warning. Only the
 typical corner is reported.
 
+Revision 1 testbench
+--------------------
+
+``eco/tb.patch`` makes the copy of the top-level testbench a revision 1
+bench. It expects ``CONFIG`` to read revision 1, reads its cases from the
+copy (``build/eco/src/tests/cases/``), and the copy's case generator runs the
+model at revision 1. Every base run is kept, and the patch adds the twelfth
+run ``late_change``: seven sweeps with the fade floor at each sweep's median
+magnitude or at 0, so that about half the bins fade and a reference word mixes
+kept and written lanes. Each word is compared with the model and sorted into a
+case by the faded and no-reference flags of its bin's history, and the log has
+a line for each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Case of ``late_change``
+     - Words, revision 1
+     - On the base revision's RTL
+   * - A bin that fades after good sweeps (old reference kept, zero step,
+       unwrapped phase held)
+     - 4,313, all equal
+     - 4,312 differ
+   * - A bin that recovers after fading (difference against the kept
+       reference)
+     - 3,507, all equal
+     - 3,501 differ
+   * - A bin faded in the first sweep after the engines are enabled, with no
+       reference (new phase written, ``U = 0``)
+     - 4,177, all equal
+     - 1,950 differ
+   * - Other words
+     - 14,883, all equal
+     - 7,913 differ
+
+On the base RTL nine of the other eleven runs fail too (``tables`` on
+``CONFIG``), and only ``idle`` passes. An RTL variant that lets a faded bin
+without a reference keep its lane fails in the third case. The patched
+generator at revision 0 writes every base case file byte for byte, and at
+revision 1 only the expected words of nine runs change.
+
 Revision 1 unit testbench
 -------------------------
 

@@ -154,8 +154,13 @@ module meander_tb;
   bit cases_loaded = 1'b0;
   bit driver_start = 1'b0;
 
+  // A process may run on for a while after $finish, so errors past the
+  // limit are counted but not printed.
   task automatic fail(input string message);
     error_count++;
+    if (error_count > MAX_ERRORS) begin
+      return;
+    end
     $display("ERROR [%0.3f ns] %s: %s", $realtime, test_name, message);
     if (error_count >= MAX_ERRORS) begin
       $display("%s: stopped after %0d errors", test_name, error_count);
@@ -326,6 +331,9 @@ module meander_tb;
   longint core_cycle = 0;
   longint last_sample_cycle [MAX_SWEEPS][15];
   bit check_latency = 1'b1;
+  logic [14:0] untimed [MAX_SWEEPS];
+  int timed_blocks = 0;
+  longint word_cycle [MAX_BLOCKS][256];
   bit expect_quiet = 1'b0;
   int latency_max = 0;
   int latency_min = 0;
@@ -347,7 +355,37 @@ module meander_tb;
     foreach (last_sample_cycle[s, j]) begin
       last_sample_cycle[s][j] = -1;
     end
+    foreach (untimed[s]) begin
+      untimed[s] = '0;
+    end
+    foreach (word_cycle[block, position]) begin
+      word_cycle[block][position] = -1;
+    end
   end
+
+  // Output stalls in a flush
+  // A stall starts as bin 255 of sub-sweep 12 of its sweep leaves, so that it
+  // starts at the same point of the flush every time.
+  localparam int FLUSH_STALLS = 2;
+  localparam int FLUSH_STALL_FIRST = 400;
+  localparam int FLUSH_STALL_OTHER = 460;
+  localparam int STALLED_SUBSWEEP = 12;
+  int flush_stall_sweep [FLUSH_STALLS] = '{-1, -1};
+  int flush_stall_cycles [FLUSH_STALLS] = '{0, 0};
+  longint flush_stall_end [FLUSH_STALLS] = '{-1, -1};
+  longint stall_until = 0;
+
+  task automatic start_flush_stall(input int sweep);
+    for (int stall = 0; stall < FLUSH_STALLS; stall++) begin
+      if (flush_stall_sweep[stall] == sweep) begin
+        stall_until = core_cycle + flush_stall_cycles[stall];
+        flush_stall_end[stall] = stall_until;
+        for (int j = STALLED_SUBSWEEP + 1; j < 15; j++) begin
+          untimed[sweep][j] = 1'b1;
+        end
+      end
+    end
+  endtask
 
   function automatic logic [7:0] bitrev8(input logic [7:0] value);
     for (int i = 0; i < 8; i++) begin
@@ -396,9 +434,10 @@ module meander_tb;
 
   task automatic check_block_latency(input int sweep, input int subsweep);
     int latency;
-    if (!check_latency) begin
+    if (!check_latency || untimed[sweep][subsweep]) begin
       return;
     end
+    timed_blocks++;
     if (last_sample_cycle[sweep][subsweep] < 0) begin
       fail($sformatf("sweep %0d sub-sweep %0d left before its last sample was taken", sweep, subsweep));
       return;
@@ -447,6 +486,7 @@ module meander_tb;
       fail($sformatf("sweep %0d sub-sweep %0d bin %0d: tlast %b", sweep, subsweep, want[7:0], last));
     end
     check_order(sweep, subsweep, position);
+    word_cycle[block][position] = core_cycle;
     block_received[block]++;
     checked_words++;
     if (block_mode[block] != 0) begin
@@ -457,6 +497,9 @@ module meander_tb;
       block_head[subsweep]++;
       finished_blocks++;
       check_block_latency(sweep, subsweep);
+      if (subsweep == STALLED_SUBSWEEP) begin
+        start_flush_stall(sweep);
+      end
     end
   endtask
 
@@ -525,7 +568,7 @@ module meander_tb;
 
   always @(posedge core_clk) begin
     #(DRIVE_NS);
-    if (ready_hold) begin
+    if (ready_hold || core_cycle < stall_until) begin
       m_axis_phase_tready = 1'b0;
     end
     else if (ready_mode == READY_RANDOM) begin
@@ -1063,6 +1106,12 @@ module meander_tb;
           standard_pause(id);
         end
       end
+      "backpressure": begin
+        standard_pause(id);
+        if (id == 2) begin
+          ready_mode = READY_ALWAYS;
+        end
+      end
       "tables": begin
         if (id == 1) begin
           tables_enabled_access();
@@ -1385,10 +1434,102 @@ module meander_tb;
     expect_counters();
   endtask
 
-  // Long output stalls mid-sweep and mid-flush, random ready elsewhere.
+  function automatic int find_block(input int sweep, input int subsweep);
+    for (int block = 0; block < block_count; block++) begin
+      if (block_sweep[block] == sweep && block_subsweep[block] == subsweep) begin
+        return block;
+      end
+    end
+    return -1;
+  endfunction
+
+  // A longer stall must delay every later word by exactly the extra cycles.
+  // The words of the stalled sweep that leave after the stall, and those of
+  // sub-sweeps 0 to 12 of the sweep whose start waited for the flush, must
+  // leave at the same offset from the end of each stall, within the latency
+  // tolerance, since the waiting sweep's samples are timed by the ADC clock.
+  int stall_compared = 0;
+  int stall_offset_min = 0;
+  int stall_offset_max = 0;
+
+  task automatic compare_stalled_block(input int stall, input int next, input int subsweep);
+    int first;
+    int other;
+    int difference;
+    longint offset_first;
+    longint offset_other;
+    bit after_first;
+    bit after_other;
+    first = find_block(flush_stall_sweep[0] + next, subsweep);
+    other = find_block(flush_stall_sweep[stall] + next, subsweep);
+    if (first < 0 || other < 0) begin
+      fail($sformatf("flush stall %0d: sub-sweep %0d not expected after both stalls", stall, subsweep));
+      return;
+    end
+    for (int position = 0; position < 256; position++) begin
+      after_first = word_cycle[first][position] > flush_stall_end[0];
+      after_other = word_cycle[other][position] > flush_stall_end[stall];
+      if (after_first != after_other) begin
+        fail($sformatf("flush stall %0d: sweep %0d sub-sweep %0d arrival %0d left %s the stall, but %s the first one",
+                       stall, block_sweep[other], subsweep, position, after_other ? "after" : "before",
+                       after_first ? "after" : "before"));
+        continue;
+      end
+      if (!after_other) begin
+        continue;
+      end
+      offset_first = word_cycle[first][position] - flush_stall_end[0];
+      offset_other = word_cycle[other][position] - flush_stall_end[stall];
+      difference = int'(offset_other - offset_first);
+      if (stall_compared == 0 || difference < stall_offset_min) begin
+        stall_offset_min = difference;
+      end
+      if (stall_compared == 0 || difference > stall_offset_max) begin
+        stall_offset_max = difference;
+      end
+      stall_compared++;
+      if (difference > LATENCY_TOLERANCE || difference < -LATENCY_TOLERANCE) begin
+        fail($sformatf("flush stall %0d: sweep %0d sub-sweep %0d arrival %0d left %0d cycles after a %0d-cycle stall, expected %0d as after the %0d-cycle stall",
+                       stall, block_sweep[other], subsweep, position, offset_other,
+                       flush_stall_cycles[stall], offset_first, flush_stall_cycles[0]));
+      end
+    end
+  endtask
+
+  task automatic compare_flush_stalls();
+    for (int stall = 1; stall < FLUSH_STALLS; stall++) begin
+      if (flush_stall_end[0] < 0 || flush_stall_end[stall] < 0) begin
+        fail($sformatf("flush stall %0d: sub-sweep %0d of sweep %0d or %0d never left",
+                       stall, STALLED_SUBSWEEP, flush_stall_sweep[0], flush_stall_sweep[stall]));
+        continue;
+      end
+      stall_compared = 0;
+      stall_offset_min = 0;
+      stall_offset_max = 0;
+
+      // The stalled sweep's last sub-sweeps, then the waiting sweep's first ones
+      for (int j = STALLED_SUBSWEEP + 1; j < 15; j++) begin
+        compare_stalled_block(stall, 0, j);
+      end
+      for (int j = 0; j <= STALLED_SUBSWEEP; j++) begin
+        compare_stalled_block(stall, 1, j);
+      end
+      $display("%s: flush stalls of %0d and %0d cycles, %0d later words compared, offsets differ by %0d to %0d cycles",
+               test_name, flush_stall_cycles[0], flush_stall_cycles[stall], stall_compared,
+               stall_offset_min, stall_offset_max);
+    end
+  endtask
+
+  // Long output stalls mid-sweep and mid-flush, random ready elsewhere. The
+  // last three sweeps run with the output always ready, apart from a stall
+  // in the flush of two of them, and their latency is checked.
   task automatic run_backpressure();
     longint refused;
-    check_latency = 1'b0;
+    for (int sweep = 0; sweep < 3; sweep++) begin
+      untimed[sweep] = '1;
+    end
+    flush_stall_sweep = '{3, 4};
+    flush_stall_cycles = '{FLUSH_STALL_FIRST, FLUSH_STALL_OTHER};
     start_sweeps();
     ready_mode = READY_RANDOM;
     fork
@@ -1410,8 +1551,8 @@ module meander_tb;
       end
     join
     drain();
-    ready_mode = READY_ALWAYS;
     expect_counters();
+    compare_flush_stalls();
   endtask
 
   task automatic tables_registers();
@@ -1631,8 +1772,8 @@ module meander_tb;
     if (check_latency && latency_count > 0) begin
       $display("%s: latency %0d to %0d cycles over %0d sub-sweeps", test_name, latency_min, latency_max, latency_count);
     end
-    if (check_latency && latency_count != finished_blocks) begin
-      fail($sformatf("latency measured on %0d of %0d sub-sweeps", latency_count, finished_blocks));
+    if (check_latency && latency_count != timed_blocks) begin
+      fail($sformatf("latency measured on %0d of %0d sub-sweeps", latency_count, timed_blocks));
     end
     $display("%s: %0d words in %0d sub-sweeps checked, %0d of them in engine pairs, %0d samples taken, %0d errors",
              test_name, checked_words, finished_blocks, 2 * paired_words, accepted_samples, error_count);
