@@ -286,8 +286,10 @@ dont_touch, because the clock tree builder stops at a flop that may not be
 touched, so the tree puts them on leaves of their own branch.
 
 The spare flops are stitched into the scan chains of the base layout, each one
-right after the nearest chained flop on its clock net, so that no lockup latch
-is needed and the chain listing counts them. We chose this over stitching in
+right before the nearest chained flop on its clock net, so that no lockup latch
+is needed and the chain listing counts them. The spare takes over that flop's
+scan input pin, because the placer may already have put a buffer on the net
+behind the flop's output, whose chain load is then hard to tell apart. We chose this over stitching in
 the ECO script because the base layout is signed off with them in place, the
 scan shift check then covers them before any edit, and an edit that uses a
 flop only rewires its data input. The edit keeps the chain listing and renames

@@ -165,9 +165,10 @@ foreach {site macro} $sites {
 }
 
 # Spare flops in the scan chains
-# Each spare flop joins the chain right after the nearest chained flop on its
+# Each spare flop joins the chain right before the nearest chained flop on its
 # own clock net, so that no lockup latch is needed and a later change that
-# uses it finds it already tested.
+# uses it finds it already tested. The spare takes over that flop's scan
+# input, which is one pin, whatever buffers the placer has put on the chain.
 set chain_file $::env(RESULTS_DIR)/scan_chains.tsv
 set listing [open $chain_file]
 set header [gets $listing]
@@ -199,48 +200,35 @@ foreach spare $::spare_flops_placed {
         utl::error FLW 32 "No chained flop shares the clock of [$spare getName]."
     }
 
-    # Chain loads of the nearest flop's output move to the spare's output
-    set through [[$nearest findITerm Q] getNet]
+    set scan_input [$nearest findITerm SCD]
+    set previous [$scan_input getNet]
     set spare_out [odb::dbNet_create $block "[$spare getName]_q"]
-    [$spare findITerm Q] connect $spare_out
-    foreach iterm [$through getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        set load [$iterm getInst]
-        if {($pin eq "SCD" && $load ne $spare) || ($pin eq "D" && [string match scan_lockup_* [$load getName]])} {
-            $iterm disconnect
-            $iterm connect $spare_out
-        }
-    }
-    foreach port [$through getBTerms] {
-        if {[string match scan_out* [$port getName]]} {
-            $port disconnect
-            $port connect $spare_out
-        }
-    }
     foreach pin {SCD SCE} {
         [$spare findITerm $pin] disconnect
     }
-    [$spare findITerm SCD] connect $through
+    [$spare findITerm SCD] connect $previous
     [$spare findITerm SCE] connect $scan_enable
+    [$spare findITerm Q] connect $spare_out
+    $scan_input disconnect
+    $scan_input connect $spare_out
 
     # Listing, with the chain's positions counted again
     set nearest_name [$nearest getName]
     set updated {}
-    set position ""
+    set chain ""
     foreach row $rows {
-        lassign $row chain clock_name index name cell
-        if {$position ne "" && $chain == [lindex $inserted 0] && $index ne "-"} {
-            set row [list $chain $clock_name [incr position] $name $cell]
+        lassign $row row_chain clock_name index name cell
+        if {$name eq $nearest_name && $index ne "-"} {
+            set chain $row_chain
+            lappend updated [list $row_chain $clock_name $index [$spare getName] [[$spare getMaster] getName]]
+        }
+        if {$chain ne "" && $row_chain == $chain && $index ne "-"} {
+            set row [list $row_chain $clock_name [expr {$index + 1}] $name $cell]
         }
         lappend updated $row
-        if {$name eq $nearest_name && $index ne "-"} {
-            set position [expr {$index + 1}]
-            set inserted [list $chain $clock_name $position [$spare getName] [[$spare getMaster] getName]]
-            lappend updated $inserted
-        }
     }
     set rows $updated
-    utl::info FLW 33 "Spare flop [$spare getName] follows $nearest_name in chain [lindex $inserted 0]."
+    utl::info FLW 33 "Spare flop [$spare getName] comes before $nearest_name in chain $chain."
 }
 
 set listing [open $chain_file w]

@@ -91,6 +91,47 @@ decided something is listed beside its row.
      - 1.449
      - :doc:`r07_signoff_pass`
 
+   * - R08
+     - 7ee952f
+     - sign-off, power and ir only
+     - +0.570 (layout of R05)
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - 1.449
+     - :doc:`r08_supply_feed`
+   * - R09
+     - scratch, before 051ec67
+     - late change, GDS
+     - -1.015 (flow)
+     - -29.24
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - :doc:`r09_eco_enable_gate`
+   * - R10
+     - scratch, before 051ec67
+     - late change, GDS
+     - +0.303 (flow)
+     - 0
+     - -0.002 (flow)
+     - 0
+     - 0
+     - n/a
+     - :doc:`r10_eco_bit_mask`
+   * - R11
+     - 15d5462
+     - base and late change, GDS
+     - +0.678 base, +0.364 late change (flow)
+     - 0
+     - +0.066 (flow)
+     - 0
+     - 0
+     - n/a
+     - :doc:`r11_eco_closed`
+
 ``signoff.csv`` holds the figures that sign-off recorded in R07.
 ``floorplan.png`` shows the first placement and ``layout.png`` the routed
 layout of R05.
