@@ -70,8 +70,8 @@ whose arrival lies nearest the mean at the slow, typical and fast corners
 (``-reference_pin``), so the delay follows the routed tree at each corner. The
 files source no script and read no environment variable. Read alone on the
 routed layout, one corner per session, they give the same worst setup and hold
-slack for every clock as the block's own constraints, within 1.4 ps on the
-base revision.
+slack for every clock as the block's own constraints, within 1.5 ps on both
+revisions of R12 (``make handoff`` fails beyond 5 ps).
 
 Latency
 -------
@@ -141,8 +141,8 @@ The specification allows a static drop of 3% per rail from the chip's supply
 to the cells, and the drops in the chip's grid and in the block add. Sign-off
 judges the block alone. It feeds each rail at exactly the crossings above, as
 ideal sources on the TopMetal1 straps, and measures the drop from there to
-every cell at the typical corner (1.2 V), with the 129.2 mW of the testbench's
-sustained workload. ``scripts/supply_feed.tcl`` writes the crossings into the
+every cell at the typical corner (1.2 V), with the power of the testbench's
+sustained workload (131.6 mW in R12). ``scripts/supply_feed.tcl`` writes the crossings into the
 sign-off configuration from the routed DEF, and the revision after the late
 change uses the same ones, because its grid is frozen.
 
@@ -153,17 +153,19 @@ change uses the same ones, because its grid is frozen.
      - Drop
      - Worst cell
    * - VDD
-     - 0.112% (1.34 mV)
-     - (30.7, 1163.74) um, at the west edge
+     - 0.107% (1.28 mV)
+     - (20.1, 1036.2) um, an ``adc_clk`` leaf buffer at the west edge
    * - VSS
-     - 0.086% (1.03 mV)
-     - (1583.98, 1530.61) um, a clock buffer of engine 1's FFT
+     - 0.081% (0.97 mV)
+     - (1560.4, 1576.0) um, a clock buffer of engine 1's FFT
 
-Nearly all of this drop lies below the TopMetal1 straps, in the via stacks
-and along the Metal1 rails between straps, so it hardly depends on where the
-chip's straps fall. With the straps half a pitch away (VDD at
-y = 105 um + 150 k) the block measured 0.106% and 0.076%, and fed along the
-whole length of every strap it measured 0.105% and 0.076%.
+These are the figures of R12, the same for both revisions. Nearly all of the
+drop lies below the TopMetal1 straps, in the via stacks and along the Metal1
+rails between straps, so it hardly depends on where the chip's straps fall.
+On the layout of R05 the block measured 0.112% and 0.086% with these feed
+points, 0.106% and 0.076% with the straps half a pitch away (VDD at
+y = 105 um + 150 k), and 0.105% and 0.076% fed along the whole length of
+every strap (R08).
 
 We take 0.5% per rail for the block, over four times what it measures, to
 cover the other corners and activity above the workload's average, which
@@ -229,8 +231,9 @@ the same wires (the same SPEF) and differ only in the corner of their cells. The
 PDK also carries minimum, nominal and maximum rule files made from Magic's
 technology file, but their nominal set is not the one that the layout was
 extracted with, so we left them out. Sign-off times the block's slow and fast
-corners on wires of its own. On the base revision it found 0.57 ns of setup
-slack at the slow corner, where the wires of these views give 0.66 ns.
+corners on wires of its own. On the base revision of R12 it found 0.554 ns of
+setup slack at the slow corner, where the flow's report on the wires of these
+views gives 0.713 ns.
 
 Metal fill and density belong to the chip. The block's GDS has no fill, and
 its density was not checked on the block alone.

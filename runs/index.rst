@@ -132,6 +132,17 @@ decided something is listed beside its row.
      - n/a
      - :doc:`r11_eco_closed`
 
-``signoff.csv`` holds the figures that sign-off recorded in R07.
+   * - R12
+     - 2ddb060
+     - sign-off of both revisions, PASS
+     - +0.554 base, +0.416 late change
+     - 0
+     - +0.053 (fast)
+     - 0
+     - 0
+     - 1.450
+     - :doc:`r12_signoff_both`
+
+``signoff.csv`` holds the figures that sign-off recorded in R12.
 ``floorplan.png`` shows the first placement and ``layout.png`` the routed
-layout of R05.
+base layout of R12.
