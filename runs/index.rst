@@ -143,6 +143,17 @@ decided something is listed beside its row.
      - 1.450
      - :doc:`r12_signoff_both`
 
+   * - R13
+     - ad5c4c5 (``v1.0``)
+     - release of both revisions, PASS
+     - +0.554 base, +0.416 late change
+     - 0
+     - +0.053 (fast)
+     - 0
+     - 0
+     - 1.450
+     - :doc:`r13_release`
+
 ``signoff.csv`` holds the figures that sign-off recorded in R12.
 ``floorplan.png`` shows the first placement and ``layout.png`` the routed
 base layout of R12.
