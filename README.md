@@ -45,9 +45,10 @@ figure below is from R12 unless the last column names another run;
 | DRC (main rules), LVS, antennas, router violations | none | clean | clean | R12 |
 | Cells | about 105,000 planned, 210,000 at most | 77,460 synthesized, 89,112 placed | 89,119 placed | R12 |
 
-The kit's extra DRC rules, which a release leaves out at this size, ran on
-the same layouts separately and had not finished by the release (R13). Metal fill and density are the chip's and
-were not checked on the block alone.
+The kit's extra DRC rules, which a release leaves out at this size, were
+started on the same layouts separately and had not finished by the release
+(R13), so they are unchecked on this release. Metal fill and density are the
+chip's and were not checked on the block alone.
 
 ## Status
 
