@@ -59,6 +59,22 @@ The 170 removed cells are filler cells that the edit's legalization
 replaced beside the new and used cells. The frozen check counts the 23 spare
 flops that the edit renamed as added, with the 7 new cells.
 
+A first attempt at commit 910acb3, with ``--release`` and ``--record``
+together, stopped at once, because sign-off writes the record in a run of its
+own. Its own checks then found the base layout's chain 15 broken:
+
+::
+
+   FAIL chain 15: g_engine1...u_cordic.g_stage[11].u_stage.out_x[5] does not follow spare_u_engine1_u_phase_u_reference_59
+   SCAN FAIL
+
+Timing-driven placement had put a buffer between a flop and its chain
+successor, so moving the SCD loads of the flop's output missed the successor,
+and four spare flops hung on a dead branch. The spare now takes over its
+neighbour's own SCD pin (commit 2ddb060), and both layouts passed the
+floorplan, clock tree and scan shift checks on a scratch rebuild before this
+run.
+
 Worst paths
 -----------
 
