@@ -38,7 +38,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Units keep their module, so that every cell name starts with its unit
-set_keep_hierarchy engine window fft phase_unit unwrap packer input_fifo framer registers
+set_keep_hierarchy engine window fft phase_unit unwrap packer input_fifo framer registers revision_bit
 
 read_rtl -top meander -parameter NUM_ENGINES=$engines $sources
 link_design
@@ -48,6 +48,14 @@ set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 if {[llength $gates]} {
     set_dont_touch $gates
 }
+
+# Revision tie pairs stay as written, the unused cell of each pair too, and
+# the read logic must not fold their values.
+set ties [get_cells -hierarchical -filter "ref_name =~ sg13g2_tie*"]
+if {[llength $ties] != 16} {
+    error "found [llength $ties] revision tie cells, not 16"
+}
+set_dont_touch $ties
 
 read_sdc -read_dir /opt/signoff constraints/meander.sdc
 synthesize -stages $out_dir/stages
