@@ -17,6 +17,7 @@
     "rtl/phase_unit.sv",
     "rtl/registers.sv",
     "rtl/reset_sync.sv",
+    "rtl/revision_bit.sv",
     "rtl/sram_1p_256x16.sv",
     "rtl/sram_1p_512x64.sv",
     "rtl/sram_1p_64x64.sv",

@@ -637,6 +637,36 @@ as a patch on the routed database.
 At 63% utilization the frozen netlist (77,460 cells, 1.411 mm2 with scan
 flops, and 1.035 mm2 of SRAMs) gives a core of 2,412.96 x 1,610.28 um and a
 die of 2,433.12 x 1,632.96 um, that is 3,973,188 um2, with a 3:2 outline.
+The outline and the pins of release 1.0 are fixed from then on. Cells added
+later, such as the spare grid and the revision ties of release 1.1, raise the
+utilization instead of the die (62.86% for the release 1.1 netlist at the
+floorplan, with scan flops counted).
+
+Two RTL changes were made after the freeze, each with its reason:
+
+* Release 1.1 takes the revision field from tie pairs that a metal edit can
+  swap (see *Revision field*), because a fix made in metal alone must be able
+  to set a new revision.
+* The testbench holds ``test_mode`` high for the first two core edges of its
+  power-on reset, so that every gated clock ticks once in reset (see the
+  verification notes, *Four-state testbench*). The RTL itself is unchanged by
+  this.
+
+Revision field
+--------------
+
+``CONFIG`` bits 15:8 hold the revision. Each bit comes from its own instance
+of ``revision_bit``, which holds a tie-high cell (``sg13g2_tiehi``) and a
+tie-low cell (``sg13g2_tielo``). The bit's one gate input is wired to the cell
+that its value selects, and the other cell has no load. The layout places both
+cells side by side next to that gate, so a new revision needs only a change of
+the Metal1 to Metal5 wiring and vias between the gate pin and the two tie
+outputs. Synthesis keeps both cells as placed instances, so the read logic
+cannot fold the value, and the layout flow keeps them and their nets from its
+tie repair.
+
+In RTL simulation the bit reads the value of the ``REVISION`` parameter, 0 in
+the base revision and 1 after the late change.
 
 The late change
 ---------------
@@ -666,7 +696,8 @@ the routed base layout by ``flow/eco.tcl``. It works as follows.
   of the new one, so its step is zero and its word is written back unchanged.
   The select (``stage_hold``) is registered one stage early, because the path
   through the turn count has little slack.
-* CONFIG reads revision 1 in bits 15:8.
+* CONFIG reads revision 1 in bits 15:8. The edit moves the gate pin of bit 0
+  from its tie-low cell to the tie-high cell beside it, in metal alone.
 
 For example, take bin 40 with a fade floor of 300 and magnitudes 500, 120,
 450 in three sweeps. In the second sweep its lane is masked, so the store
@@ -678,5 +709,6 @@ flag in every sweep.
 The change takes 11 registers and 34 gates in each phase unit (11
 multiplexers, 4 lane selects, the lane-write NAND, 2 inverters, 4 tap
 buffers, and 4 delay cells and 8 buffers for the mask), 1 register and 19
-gates in the unwrap, and 6 gates in the register file. The registers are spare flops of the base layout, which sit on
-the right clock branches and in the scan chains already.
+gates in the unwrap, and a rewired pin in the register file. The registers
+are spare flops of the base layout, which sit on the right clock branches and
+in the scan chains already.

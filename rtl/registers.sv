@@ -143,10 +143,22 @@ module registers #(
     end
   end
 
+  // Revision field
+  // Each bit comes from its own tie pair, so that a metal edit can change it.
+  logic [7:0] revision;
+
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_revision
+    revision_bit #(
+      .VALUE (REVISION[bit_index])
+    ) u_bit (
+      .value (revision[bit_index])
+    );
+  end
+
   always_comb begin
     case (register_word)
       ID_WORD:              register_data = IDENTIFIER;
-      CONFIG_WORD:          register_data = {16'd0, REVISION, 4'd0, 4'(NUM_ENGINES)};
+      CONFIG_WORD:          register_data = {16'd0, revision, 4'd0, 4'(NUM_ENGINES)};
       CTRL_WORD:            register_data = {31'd0, enable};
       STATUS_WORD:          register_data = {29'd0, in_sweep, flushing, busy};
       FADE_FLOOR_WORD:      register_data = {16'd0, fade_floor};

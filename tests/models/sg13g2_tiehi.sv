@@ -1,0 +1,9 @@
+// Behavioral model of the kit's tie cell, for our own simulator runs
+
+module sg13g2_tiehi (
+  output logic L_HI
+);
+
+  assign L_HI = 1'b1;
+
+endmodule

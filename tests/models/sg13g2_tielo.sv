@@ -1,0 +1,9 @@
+// Behavioral model of the kit's tie cell, for our own simulator runs
+
+module sg13g2_tielo (
+  output logic L_LO
+);
+
+  assign L_LO = 1'b0;
+
+endmodule
