@@ -14,20 +14,19 @@ core edge flush with the east edge.
 .. image:: ../runs/floorplan.png
 
 Every macro is found by its instance path and placed relative to the core's
-edges and its center line, so the floorplan follows the measured area. The
-scripts are ``flow/floorplan.tcl`` (core, tracks, macros and keep-outs),
-``flow/pins.tcl``, ``flow/pdn.tcl``, ``flow/scan.tcl`` and
+edges and its center line. The scripts are ``flow/floorplan.tcl`` (macros
+and keep-outs), ``flow/tracks.tcl``, ``flow/footprint.tcl`` (pins),
+``flow/revision.tcl``, ``flow/pdn.tcl``, ``flow/scan.tcl`` and
 ``flow/spares.tcl``. They run as hooks of the layout flow, whose settings are
 in ``flow/config.mk``.
 
 Core size
 ---------
 
-The core is sized for 63% utilization with a 3:2 outline. We count every
-standard cell at its area after scan replacement and every macro at its LEF
-area. The flow first sizes the core from the netlist as synthesized, and
-``flow/floorplan.tcl`` then sizes it again with each flop counted at the area
-of its scan twin, because the swap comes later in the same stage.
+The core was sized at RTL freeze for 63% utilization with a 3:2 outline. We
+counted every standard cell at its area after scan replacement and every
+macro at its LEF area, each flop at the area of its scan twin, because the
+swap comes later in the floorplan stage.
 
 .. list-table::
    :header-rows: 1
@@ -53,6 +52,17 @@ The measured core is 2.446 mm2 / 0.63 = 3.882 mm2, which at 3:2 gives
 the 3.78 um row, which leaves 426 rows and 63.0% utilization. The core sits
 10.08 um in from the die in x and 11.34 um in y, so that its origin lies on
 both grids.
+
+Since release 1.1 the die and the core are given as fixed values in
+``flow/config.mk`` (``DIE_AREA``, ``CORE_AREA``) instead of being sized again
+from every netlist. Sized from the netlist, the core gained a site column once
+the cells grew by about 470 um2, which made the die 2,433.60 x 1,632.96 um
+(3,973,972 um2, over the outline goal) and moved every pin. The spare grid and
+the revision ties of release 1.1 add about 1.1% to the cell area. The netlist
+fills 62.86% of the fixed core at the floorplan, and cells and macros fill
+64.3% after routing (run R14).
+The floorplan check reports the utilization against the 63% target and fails
+beyond one point.
 
 Macros
 ------
@@ -187,9 +197,15 @@ and the table moves to the west end of the north edge.
 Pins
 ----
 
-Each interface has a stretch of one edge, taken from the macro positions. The
-host and scan pins fill the free part of the north and south edges between
-the second delay line and the reference store.
+The pins stay where release 1.0 placed them. ``flow/pin_footprint.tsv`` holds
+each pin's layer, centre and size, written by ``scripts/pin_footprint.tcl``
+from the placed layout of release 1.0, and ``flow/footprint.tcl`` places them
+from it right after the tracks, so the flow does not place them again. The
+floorplan check compares every pin of the layout with the table.
+
+Release 1.0 placed them by interface, each on a stretch of one edge taken
+from the macro positions. The host and scan pins fill the free part of the
+north and south edges between the second delay line and the reference store.
 
 .. list-table::
    :header-rows: 1
@@ -246,57 +262,115 @@ Scan
 ----
 
 Flops are replaced by their scan twins (``sg13g2_sdfrbp*``) right after the
-floorplan, before the power grid. After the first global placement they are
-stitched into 17 chains:
+floorplan, before the power grid. After the first global placement the spare
+cells are placed (below), and all flops, spares included, are stitched into
+17 chains:
 
-* Chain 16 holds the 318 flops on ``adc_clk``.
-* The 9,929 flops on ``core_clk`` are cut into 16 regions of equal count, four
-  columns by four rows, one chain each (620 or 621 flops).
+* Chain 16 holds the 326 flops on ``adc_clk``.
+* The 11,023 flops on ``core_clk`` are cut into 16 regions of equal count,
+  four columns by four rows, one chain each (688 or 689 flops).
 
 Within a chain, flops of one clock branch stay together, and each branch is
 walked in rows of 20 um, alternating direction. A branch is named by the first
 clock gate after the clock port. Where a chain passes from one branch to
 another, a lockup latch (``sg13g2_dllrq_1``, open while the launching clock
 is low) is inserted, because the tree builder balances separate gated
-branches only coarsely. The first netlist needed 19 of them. No chain crosses
-clocks, and no chain ends on a synchronizer's first stage.
+branches only coarsely. The release 1.1 netlist needs 16 of them. No chain
+crosses clocks, and no chain ends on a synchronizer's first stage.
+
+Because every spare flop exists when the chains are cut, the even split
+counts it, and the core chains differ by one flop at most. The floorplan
+check allows exactly that one flop. In release 1.0 the spare flops joined
+their nearest chains after the cut, so chains 12, 14 and 15 held 692 or 693
+flops against 680 or 681. The longest chain sets the tester's shift time,
+689 cycles per pattern, 27.6 us at 25 MHz.
+
+The chains are stitched before the timing-driven global placement, which
+then buffers ``scan_en`` and the chain wires with the rest. A first build of
+release 1.1 stitched them after it. The resizer then put 1,976 buffers on the
+scan enable, the core reset reached the phase units through 33 buffers
+instead of 11, and its recovery slack there fell from 4.11 to 0.38 ns (run
+R14).
 
 The chain list is written to ``scan_chains.tsv`` in the flow's results, one
 row per element with its chain, clock, position and instance. Lockup latches
 have no position, since they add no shift stage. The scan enable is buffered
-by the resizer into a tree of at most eight loads per net.
+into a tree of at most eight loads per net.
 
 Spare cells
 -----------
 
-Beside the write paths of ``u_unwrap/u_store`` and of each
-``u_engine*/u_phase/u_reference``, ``flow/spares.tcl`` places spare gates and
-spare scan flops at the center of the cells that drive the store's address,
-data and enable pins. Every site gets a common mix of 28 gates (NAND, NOR,
-AND, OR, XOR, MUX2, AOI21, OAI21, inverters and buffers). The unwrap store
-gets 18 more MUX2 and 2 more AND2, and each reference store 10 more MUX2, 4
-AND3, 4 delay cells, 8 BUF2 and 4 more BUF1. Gate inputs are tied, and the gates are marked
-dont_touch.
-
-Each site has 12 spare flops. Four take the store's own clock and eight the
-clock of the unit's datapath, which is the clock that most of the unit's
-other flops use (``datapath_clk`` in a phase unit, ``unwrap_clk`` in the
-unwrap). Their data and reset inputs are tied. They are left free of
+A fix found after the base layers are released can touch any unit, so spare
+cells sit over the whole standard-cell area, in clusters on a regular grid,
+and in larger sites where the late change needs them. ``flow/spares.tcl``
+places them after the first global placement, as fixed cells in abutting
+rows, so that no later placement or repair moves them. Gate inputs are tied
+low, at most eight pins to a tie cell, gates are marked dont_touch, and flops
+have their data tied low and their reset tied high. Flops stay free of
 dont_touch, because the clock tree builder stops at a flop that may not be
-touched, so the tree puts them on leaves of their own branch.
+touched.
 
-The spare flops are stitched into the scan chains of the base layout, each one
-right before the nearest chained flop on its clock net, so that no lockup latch
-is needed and the chain listing counts them. The spare takes over that flop's
-scan input pin, because the placer may already have put a buffer on the net
-behind the flop's output, whose chain load is then hard to tell apart. We chose this over stitching in
-the ECO script because the base layout is signed off with them in place, the
-scan shift check then covers them before any edit, and an edit that uses a
-flop only rewires its data input. The edit keeps the chain listing and renames
-only the flops it uses.
+Grid
+~~~~
 
-The mix follows the late change as the specification plans it, worked through
-in the ECO script (``flow/eco.tcl``):
+A fix in metal usually needs a few gates within reach of the nets it
+changes, and a flop or two where a stage must be added. A cluster every 150
+to 200 um, holding 1 to 2% of the cells, is the common choice. We use a
+pitch of 180 um (``SPARE_GRID_PITCH``), which puts 14 x 9 points over the
+2,413 x 1,610 um core, centred. A point is dropped where its cluster would
+reach into a macro halo, the half-density mouth east of the spine, the
+channel between the unwrap store and the output FIFO, a store site or the
+core edge. 51 points remain. Measured along x plus y, half of the standard
+cells lie within 111 um of a cluster's centre and 95% within 291 um. The
+farthest, 564 um away, sit in the unwrap channel and beside the spine, where
+no point fits, and the store sites serve them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster content
+     - Count
+   * - NAND2, NOR2, inverter, MUX2, BUF2
+     - 2 each
+   * - AOI21, OAI21, XOR2
+     - 1 each
+   * - Scan flops (``sg13g2_sdfrbpq_1``)
+     - 2
+   * - Tie cells
+     - 4 low, 1 high
+
+A cluster is 20 cells and 290 um2 in two rows of 48 um. The grid holds 1,020
+cells (1.1% of the 90,324 cells) and 14,806 um2 (1.0% of the cell area),
+102 of them flops. Each cluster's flops take the clock net that most flops
+within 100 um of it use, before the tree is built, so that the tree puts
+them on a leaf of that branch.
+
+``scripts/density_report.tcl`` gives the placement density of each unit's
+region and of the macro channels. Run R14 compares release 1.0 with release
+1.1. The spares take 0.7% of the FFTs' regions, 1.2 to 1.7% of the phase
+units' and 2.9% of the unwrap's, and the channel mouth east of the spine
+stays below 5% on average.
+
+Sites
+~~~~~
+
+Beside the write paths of ``u_unwrap/u_store`` and of each
+``u_engine*/u_phase/u_reference`` a site is placed at the center of the cells
+that drive the store's address, data and enable pins, or at the nearest place
+that fits. Every site has a common mix of 28 gates (NAND, NOR, AND, OR, XOR,
+MUX2, AOI21, OAI21, inverters and buffers) and 12 flops, four on the store's
+own clock and eight on the clock of the unit's datapath, which is the clock
+that most of the unit's other flops use (``datapath_clk`` in a phase unit,
+``unwrap_clk`` in the unwrap). The unwrap store gets 16 MUX2 of the stronger
+kind (``sg13g2_mux2_2``), 2 more MUX2, 2 more AND2 and 2 BUF4, and each
+reference store 10 more MUX2, 4 AND3, 4 delay cells, 8 BUF2 and 4 more BUF1.
+A site of 20 gates and 4 flops on ``adc_clk`` sits at the input FIFO's write
+side.
+
+The mix follows the late change, worked through in the ECO script
+(``flow/eco.tcl``). The edit takes its gates from the sites first and its
+flops from the sites only where they serve, and from the nearest grid
+cluster otherwise, so that the grid stays free for later fixes.
 
 .. list-table::
    :header-rows: 1
@@ -310,11 +384,21 @@ in the ECO script (``flow/eco.tcl``):
      - 12 MUX2, 4 AND3, 4 inverters, 4 NAND2, 4 delay cells, 8 BUF2, 6 BUF1,
        4 + 8 flops
    * - Unwrap store
-     - 16 MUX2, 1 AND2, 2 buffers, 1 flop on ``unwrap_clk``
-     - 20 MUX2, 4 AND2, 2 buffers, 4 + 8 flops
+     - 16 MUX2 (strong), 1 AND2, 2 BUF4, 1 flop on ``unwrap_clk``
+     - 16 + 4 MUX2, 4 AND2, 2 BUF4, 4 + 8 flops
 
-The six gates of the CONFIG revision field lie in the register file, away
-from every site, and are added as new cells.
+Revision ties
+~~~~~~~~~~~~~
+
+Each of the eight revision bits has a tie-high and a tie-low cell
+(``revision_bit``, see the specification). ``flow/revision.tcl`` marks both
+cells and their nets dont_touch before the floorplan, so that the flow's tie
+repair, which would replace each tie by a new one at its load and delete the
+unused one, leaves them alone. After the second global placement it moves
+both cells beside the gate that reads the bit, and the detailed placement
+legalizes them. The floorplan check fails unless each bit has its own pair,
+exactly one pin on one of its two cells, and both cells within 20 um of that
+gate.
 
 Placement and routing
 ---------------------
@@ -362,8 +446,13 @@ with the flow settings, and fails on any of these:
   R0 or MX, or with its pin edge facing the core edge or another macro within
   a halo.
 * An SRAM supply pin shape without a via up to a strap.
-* Utilization at the floorplan more than one point from the target, or an
-  outline other than 3:2.
+* Utilization at the floorplan more than one point from the target, an
+  outline other than 3:2, or a die or core other than the fixed values.
+* A signal pin whose layer, centre or size differs from the pin table of
+  release 1.0, or a pin count other than the table's.
+* A revision bit without its own tie pair, with other than exactly one gate
+  pin on its pair, sharing its gate with another bit, or with a tie cell more
+  than 20 um from that gate.
 * A cell inside a macro halo, or a port off its interface's edge.
 * A chain count other than 17, a flop on the wrong clock, a break in a chain,
   an odd number of inversions between two chain elements, a chain that ends on
@@ -374,4 +463,7 @@ with the flow settings, and fails on any of these:
 turns the unwrap store to R90 with ``tests/cases/floorplan_bad/rotate_macro.py``
 and requires the check to fail. On the first netlist it reported seven
 failures (orientation, overlap with the reference store, supply vias and
-cells in the halo).
+cells in the halo). It then moves the gate pin of revision bit 3 to the tie
+pair of bit 2 with ``tests/cases/floorplan_bad/share_revision_tie.py`` and
+requires the check to fail on bit 3. On the release 1.1 layout it reported
+bit 2 with two pins and bit 3 with none.

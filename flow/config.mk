@@ -30,14 +30,19 @@ export CORNERS = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Floorplan
-# The floorplan script sizes the core again with every flop counted at its
-# scan twin's area, from these targets.
-export CORE_UTILIZATION = 63
-export CORE_ASPECT_RATIO = 0.6667
-export CORE_MARGIN = 10.08
+# The outline was fixed at RTL freeze, at 63% utilization of the frozen
+# netlist with every flop counted as its scan twin, and the pins were placed
+# in release 1.0. Both stay, so that cells added later raise the utilization
+# instead of moving the die edge and every pin.
+export DIE_AREA = 0 0 2433.12 1632.96
+export CORE_AREA = 10.08 11.34 2423.04 1621.62
+export UTILIZATION_TARGET = 63
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/footprint.tcl
+export PIN_FOOTPRINT = $(FLOW_DIR)/pin_footprint.tsv
 export MACRO_PLACE_HALO = 40 40
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/revision.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
-export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
@@ -45,12 +50,14 @@ export MAX_ROUTING_LAYER = Metal5
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # Placement
-# The chains are stitched after the first placement, and the spares are
-# added after the second.
+# The spare cells and the scan chains follow the first global placement, in
+# that order, so that the chains count every spare flop. The revision ties
+# move beside their gates after the second.
 export PLACE_DENSITY = 0.74
 export GPL_TIMING_DRIVEN = 1
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/spares.tcl
+export SPARE_GRID_PITCH = 180
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/revision.tcl
 
 # Clock tree
 # The kit's fanout limit of 8 applies to clock nets as well. Where the

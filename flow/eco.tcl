@@ -8,6 +8,9 @@ set block [ord::get_db_block]
 set ::eco_cells {}
 set ::eco_nets {}
 set ::eco_spares {}
+set ::spares {}
+set ::site_spares {}
+set ::spare_flops {}
 set ::eco_count 0
 set ::renamed {}
 
@@ -29,6 +32,9 @@ foreach inst [$block getInsts] {
             lappend ::spare_flops $inst
         } else {
             lappend ::spares $inst
+            if {![string match spare_grid_* $plain]} {
+                lappend ::site_spares $inst
+            }
         }
     }
 }
@@ -86,18 +92,16 @@ proc output_iterm {inst} {
     return ""
 }
 
-# A gate of the given kind near a point: the nearest unused spare within
-# 400 um, else a new instance there. The reach is wide because a lane's
-# decode takes its inputs by the CORDIC and drives loads by the store.
-proc eco_gate {master x y} {
-    set block [ord::get_db_block]
+# A gate of the given kind near a point: the nearest unused spare of the
+# store sites within 400 um, else the nearest grid spare within that reach,
+# else a new instance there. The grid stays free for later fixes where the
+# sites serve. The reach is wide because a lane's decode takes its inputs by
+# the CORDIC and drives loads by the store.
+proc nearest_spare {candidates master x y reach} {
     set best ""
-    set best_distance [expr {400 * [$block getDbUnitsPerMicron]}]
-    foreach inst $::spares {
-        if {[[$inst getMaster] getName] ne $master} {
-            continue
-        }
-        if {[lsearch -exact $::eco_spares $inst] >= 0} {
+    set best_distance $reach
+    foreach inst $candidates {
+        if {[[$inst getMaster] getName] ne $master || [lsearch -exact $::eco_spares $inst] >= 0} {
             continue
         }
         lassign [$inst getLocation] spare_x spare_y
@@ -106,6 +110,16 @@ proc eco_gate {master x y} {
             set best $inst
             set best_distance $distance
         }
+    }
+    return $best
+}
+
+proc eco_gate {master x y} {
+    set block [ord::get_db_block]
+    set reach [expr {400 * [$block getDbUnitsPerMicron]}]
+    set best [nearest_spare $::site_spares $master $x $y $reach]
+    if {$best eq ""} {
+        set best [nearest_spare $::spares $master $x $y $reach]
     }
     if {$best ne ""} {
         $best setDoNotTouch 0
@@ -171,14 +185,30 @@ proc clock_gate {net} {
 }
 
 # A register from a spare flop behind the given clock gate, with the RTL's
-# register name. With a load net it takes data only when load is high, by
-# a multiplexer that holds its output otherwise. Returns its output net.
+# register name: the one nearest its data among the store sites' spares, or
+# failing that the nearest grid spare. With a load net it takes data only
+# when load is high, by a multiplexer that holds its output otherwise.
+# Returns its output net.
 proc eco_flop {register bit gate data load} {
     set block [ord::get_db_block]
+    lassign [centre [list $data]] x y
     set chosen ""
-    foreach inst $::spare_flops {
-        if {[lsearch -exact $::eco_spares $inst] < 0 && [clock_gate [[$inst findITerm CLK] getNet]] eq $gate} {
-            set chosen $inst
+    foreach kind {site grid} {
+        set best_distance ""
+        foreach inst $::spare_flops {
+            set grid [string match spare_grid_* [$inst getName]]
+            if {($kind eq "site") == $grid || [lsearch -exact $::eco_spares $inst] >= 0 ||
+                [clock_gate [[$inst findITerm CLK] getNet]] ne $gate} {
+                continue
+            }
+            lassign [$inst getLocation] spare_x spare_y
+            set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+            if {$best_distance eq "" || $distance < $best_distance} {
+                set chosen $inst
+                set best_distance $distance
+            }
+        }
+        if {$chosen ne ""} {
             break
         }
     }
@@ -299,7 +329,7 @@ set hold_next [eco_drive sg13g2_and2_1 [dict create A $faded B $reference_valid]
 set stage_hold [eco_flop u_unwrap.stage_hold "" $unwrap_gate $hold_next ""]
 set holds {}
 foreach half {0 1} {
-    lappend holds [eco_drive sg13g2_buf_1 [dict create A $stage_hold] u_unwrap.eco_hold_$half]
+    lappend holds [eco_drive sg13g2_buf_4 [dict create A $stage_hold] u_unwrap.eco_hold_$half]
 }
 for {set bit 0} {$bit < 16} {incr bit} {
     set stage [flop "u_unwrap.stage\[2\]\[[expr {$bit + 2}]\]"]
@@ -314,38 +344,48 @@ for {set bit 0} {$bit < 16} {incr bit} {
         }
     }
     set hold [lindex $holds [expr {$bit / 8}]]
-    set selected [eco_drive sg13g2_mux2_1 [dict create A0 $difference A1 $stored S $hold] u_unwrap.eco_difference_$bit]
+    set selected [eco_drive sg13g2_mux2_2 [dict create A0 $difference A1 $stored S $hold] u_unwrap.eco_difference_$bit]
     foreach iterm $loads {
         move_pin $iterm $selected
     }
 }
 
 # CONFIG revision
-# Bit 8 of the read data is set when CONFIG (word 1) is read in the read
-# decode state (code 1).
-set host u_registers
-set word {}
-for {set bit 0} {$bit < 10} {incr bit} {
-    lappend word [pin_net [flop "$host.request_word\[$bit\]"] Q]
+# Revision 1 sets bit 0 of the field. Its gate pin moves from the bit's
+# tielo to the tiehi beside it, an edit of metal and vias alone.
+set revision_ties [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {g_revision\[(\d+)\]\.u_bit\.u_(high|low)$} [string map {"\\" ""} [$inst getName]] -> bit kind]} {
+        dict set revision_ties $bit $kind $inst
+    }
 }
-set state {}
-for {set bit 0} {$bit < 3} {incr bit} {
-    lappend state [pin_net [flop "$host.host_state\[$bit\]"] Q]
+set low_net [pin_net [dict get $revision_ties 0 low] L_LO]
+set high_net [pin_net [dict get $revision_ties 0 high] L_HI]
+set gate_pins {}
+foreach iterm [$low_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend gate_pins $iterm
+    }
 }
-set high_clear [eco_drive sg13g2_nor4_1 [dict create A [lindex $word 9] B [lindex $word 8] C [lindex $word 7] D [lindex $word 6]] $host.eco_word_high]
-set middle_clear [eco_drive sg13g2_nor4_1 [dict create A [lindex $word 5] B [lindex $word 4] C [lindex $word 3] D [lindex $word 2]] $host.eco_word_middle]
-set low_clear [eco_drive sg13g2_nor3_1 [dict create A [lindex $word 1] B [lindex $state 2] C [lindex $state 1]] $host.eco_word_low]
-set first [eco_drive sg13g2_and2_1 [dict create A [lindex $word 0] B [lindex $state 0]] $host.eco_word_first]
-set config_read [eco_drive sg13g2_and4_1 [dict create A $high_clear B $middle_clear C $low_clear D $first] $host.eco_config_read]
-set read_data [flop "$host.s_axil_rdata\[8\]"]
-set data_in [pin_net $read_data D]
-set revision_bit [eco_drive sg13g2_or2_1 [dict create A $data_in B $config_read] $host.eco_revision_bit]
-move_pin [$read_data findITerm D] $revision_bit
+if {[llength $gate_pins] != 1} {
+    utl::error FLW 48 "Revision bit 0 drives [llength $gate_pins] pins, not one."
+}
+# Both nets are kept from repair, which also bars this edit, so the flag is
+# lifted for the move and set again.
+foreach net [list $low_net $high_net] {
+    $net setDoNotTouch 0
+}
+foreach iterm $gate_pins {
+    move_pin $iterm $high_net
+}
+foreach net [list $low_net $high_net] {
+    $net setDoNotTouch 1
+}
 
 # Tie nets whose loads the edit took
 foreach name $::eco_nets {
     set net [$block findNet $name]
-    if {$net eq "NULL"} {
+    if {$net eq "NULL" || [$net isDoNotTouch]} {
         continue
     }
     set loads 0

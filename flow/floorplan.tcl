@@ -1,15 +1,12 @@
-# Floorplan: core size, tracks, macro rows and keep-outs
+# Floorplan: utilization, macro rows and keep-outs
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set site [[lindex [$block getRows] 0] getSite]
-set site_width [expr {[$site getWidth] / double($dbu)}]
-set row_height [expr {[$site getHeight] / double($dbu)}]
 
-# Core size
+# Utilization of the fixed outline
 # Every flop is counted at its scan twin's area, because the swap comes
-# later in this stage and must not push the core past its utilization.
+# later in this stage.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -24,33 +21,10 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {sqrt($core_area * $::env(CORE_ASPECT_RATIO))}]
-set core_width [expr {$core_area / $core_height}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
-set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-utl::info FLW 1 [format "Cells %.0f um2 with scan, macros %.0f um2, core %.1f x %.1f um" \
-    $cell_area $macro_area $core_width $core_height]
-
-initialize_floorplan -site $::env(PLACE_SITE) \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
-
-# Tracks
-# The kit's stock tracks miss the cell pins' grid. These pitches match it.
-foreach grid [$block getTrackGrids] {
-    odb::dbTrackGrid_destroy $grid
-}
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
-}
-make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
+utl::info FLW 1 [format "Cells %.0f um2 with scan, macros %.0f um2, utilization %.2f%% (target %s%%)" \
+    $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / $core_area}] $::env(UTILIZATION_TARGET)]
 
 # Routing layers
 # Global routing keeps Metal2 and Metal3 well below capacity, because

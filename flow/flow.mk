@@ -86,14 +86,20 @@ check-floorplan: $(FLOORPLAN_DEFS)
 	    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl || exit 1; \
 	done
 
-# The check must fail on a layout with the unwrap store turned to R90
+# The check must fail on a layout with the unwrap store turned to R90, and
+# on one in which revision bit 3's gate has moved to bit 2's tie
+floorplan_check = DEF_FILE=$(1) \
+    SCAN_CHAINS_FILE=$(flow_results)/scan_chains.tsv \
+    FLOW_CONFIG=flow/config.mk \
+    LEF_FILES="$(flow_lefs)" \
+    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
 check-floorplan-bad: $(flow_results)/3_place.def
 	python3 tests/cases/floorplan_bad/rotate_macro.py $< $(FLOW_BUILD)/floorplan_bad.def u_unwrap.u_store.u_macro
-	! DEF_FILE=$(FLOW_BUILD)/floorplan_bad.def \
-	    SCAN_CHAINS_FILE=$(flow_results)/scan_chains.tsv \
-	    FLOW_CONFIG=flow/config.mk \
-	    LEF_FILES="$(flow_lefs)" \
-	    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+	! $(call floorplan_check,$(FLOW_BUILD)/floorplan_bad.def)
+	python3 tests/cases/floorplan_bad/share_revision_tie.py $< $(FLOW_BUILD)/revision_bad.def 3 2
+	! $(call floorplan_check,$(FLOW_BUILD)/revision_bad.def) | tee $(FLOW_BUILD)/revision_bad.log
+	grep -q '^FAIL revision bit 3' $(FLOW_BUILD)/revision_bad.log
 
 # Insertion delay and skew of core_clk at the slow corner, on the final
 # layout with its extracted parasitics (CLOCK_TREE_STAGE=4_cts takes the

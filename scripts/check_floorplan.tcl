@@ -1,9 +1,6 @@
 # Floorplan and scan targets on a floorplan or placed DEF
 
-foreach lef $::env(LEF_FILES) {
-    read_lef $lef
-}
-read_def $::env(DEF_FILE)
+source [file join [file dirname [info script]] read_layout.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -58,6 +55,126 @@ foreach net [$block getNets] {
         }
     }
 }
+
+# Outline
+# Die and core keep the values fixed at RTL freeze.
+set die [$block getDieArea]
+foreach {name box} [list DIE_AREA $die CORE_AREA $core] {
+    set actual [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+    foreach value $actual expected [dict get $settings $name] {
+        if {abs($value - $expected) > 0.001} {
+            fail "[string tolower [string map {_AREA ""} $name]] is {$actual}, not {[dict get $settings $name]}"
+            break
+        }
+    }
+}
+
+# Pins
+# Every signal pin keeps the layer, centre and size of the pin table.
+set footprint [string map [list {$(FLOW_DIR)} [file dirname $::env(FLOW_CONFIG)]] [dict get $settings PIN_FOOTPRINT]]
+set table [open $footprint]
+set listed 0
+while {[gets $table line] >= 0} {
+    if {[string match "#*" $line] || [string match "pin\t*" $line]} {
+        continue
+    }
+    lassign [split $line \t] name layer x y width height
+    incr listed
+    set port [$block findBTerm $name]
+    if {$port eq "NULL"} {
+        fail "pin $name of the table is missing"
+        continue
+    }
+    set box [$port getBBox]
+    set actual [list [[[lindex [[lindex [$port getBPins] 0] getBoxes] 0] getTechLayer] getName] \
+        [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] \
+        [expr {[$box dx] / double($dbu)}] [expr {[$box dy] / double($dbu)}]]
+    set moved [expr {[lindex $actual 0] ne $layer}]
+    foreach value [lrange $actual 1 end] expected [list $x $y $width $height] {
+        if {abs($value - $expected) > 0.001} {
+            set moved 1
+        }
+    }
+    if {$moved} {
+        fail "pin $name is at {$actual}, not {$layer $x $y $width $height}"
+    }
+}
+close $table
+set signal_ports 0
+foreach port [$block getBTerms] {
+    if {[$port getSigType] ni {POWER GROUND}} {
+        incr signal_ports
+    }
+}
+if {$listed != $signal_ports} {
+    fail "the pin table lists $listed pins, the layout has $signal_ports"
+}
+
+# Revision field
+# Each bit has its own tie pair, one cell of which drives exactly one gate
+# pin while the other drives nothing. Once placed, the pair sits within 20 um
+# of that gate.
+proc tie_loads {inst pin} {
+    set loads {}
+    set net [[$inst findITerm $pin] getNet]
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength [$net getBTerms]] > 0} {
+            lappend loads port
+        }
+    }
+    return $loads
+}
+
+set revision_ties [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {g_revision\[(\d+)\]\.u_bit\.u_(high|low)$} [string map {\\ ""} [$inst getName]] -> bit kind]} {
+        dict set revision_ties $bit $kind $inst
+    }
+}
+set revision_loads {}
+for {set bit 0} {$bit < 8} {incr bit} {
+    if {![dict exists $revision_ties $bit high] || ![dict exists $revision_ties $bit low]} {
+        fail "revision bit $bit lacks its tie pair"
+        continue
+    }
+    set high [dict get $revision_ties $bit high]
+    set low [dict get $revision_ties $bit low]
+    if {[[$high getMaster] getName] ne "sg13g2_tiehi" || [[$low getMaster] getName] ne "sg13g2_tielo"} {
+        fail "revision bit $bit: its tie pair is not a tiehi and a tielo"
+        continue
+    }
+    set high_loads [tie_loads $high L_HI]
+    set low_loads [tie_loads $low L_LO]
+    if {[llength $high_loads] + [llength $low_loads] != 1} {
+        fail "revision bit $bit: its ties drive [llength $high_loads] and [llength $low_loads] pins, not one in all"
+        continue
+    }
+    set load [lindex [concat $high_loads $low_loads] 0]
+    if {$load eq "port"} {
+        fail "revision bit $bit drives a port"
+        continue
+    }
+    set gate [$load getInst]
+    if {[lsearch -exact $revision_loads [$gate getName]] >= 0} {
+        fail "revision bit $bit shares its gate [$gate getName] with another bit"
+    }
+    lappend revision_loads [$gate getName]
+    if {[$gate isPlaced] && [$high isPlaced] && [$low isPlaced]} {
+        lassign [$gate getLocation] x y
+        foreach tie [list $high $low] {
+            lassign [$tie getLocation] tie_x tie_y
+            if {abs($tie_x - $x) + abs($tie_y - $y) > 20 * $dbu} {
+                fail "revision bit $bit: [$tie getName] is more than 20 um from its gate"
+            }
+        }
+    }
+}
+puts "Revision field: [llength $revision_loads] bits, each from its own tie pair"
 
 # Macros
 # Each lies in the core in R0 or MX, overlaps no other, and faces its pins
@@ -168,19 +285,27 @@ foreach inst [$block getInsts] {
     }
 }
 
-if {$placed == 0} {
-    # Utilization at the floorplan, scan flops and macros counted
-    set area 0.0
-    foreach inst [concat $cells $macros] {
-        set master [$inst getMaster]
-        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+# Utilization of the outline, scan flops and macros counted
+# The netlist at the floorplan is held to the target. Placement adds the
+# spare cells, repair buffers and ties, which are only reported.
+set area 0.0
+set counted 0
+foreach inst [concat $cells $macros] {
+    set master [$inst getMaster]
+    if {[string match sg13g2_fill* [$master getName]] || [string match sg13g2_decap* [$master getName]]} {
+        continue
     }
-    set core_area [expr {double([$core dx]) * [$core dy]}]
-    set utilization [expr {100.0 * $area / $core_area}]
-    set target [dict get $settings CORE_UTILIZATION]
-    puts [format "Utilization %.1f%%, target %s%%" $utilization $target]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    incr counted
+}
+set core_area [expr {double([$core dx]) * [$core dy]}]
+set utilization [expr {100.0 * $area / $core_area}]
+set target [dict get $settings UTILIZATION_TARGET]
+puts [format "Utilization %.2f%% with %d cells and macros, target %s%%" $utilization $counted $target]
+
+if {$placed == 0} {
     if {abs($utilization - $target) > 1.0} {
-        fail [format "utilization %.1f%% is off the target of %s%%" $utilization $target]
+        fail [format "utilization %.2f%% is off the target of %s%%" $utilization $target]
     }
     set ratio [expr {double([$core dx]) / [$core dy]}]
     if {abs($ratio - 1.5) > 0.02} {
@@ -387,10 +512,11 @@ if {$placed == 0} {
         fail "scan enable reaches $enables of $flops chain flops"
     }
 
-    # The spare flops join the chains near their stores after the chains are
-    # cut, so a chain may be up to 2% longer than the even share.
+    # Every flop, spares included, exists when the chains are cut, so the
+    # core_clk chains differ by one flop at most.
     set lengths [lsort -integer $lengths]
-    if {[lindex $lengths end] - [lindex $lengths 0] > 1 + 0.02 * [lindex $lengths 0]} {
+    puts "core_clk chains hold [lindex $lengths 0] to [lindex $lengths end] flops"
+    if {[lindex $lengths end] - [lindex $lengths 0] > 1} {
         fail "core_clk chains range from [lindex $lengths 0] to [lindex $lengths end] flops"
     }
 }

@@ -1,0 +1,10 @@
+# Routing tracks
+# The kit's stock tracks miss the cell pins' grid. These pitches match it.
+
+foreach grid [[ord::get_db_block] getTrackGrids] {
+    odb::dbTrackGrid_destroy $grid
+}
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
