@@ -5,9 +5,9 @@ Project checks
 --------------
 
 Sign-off runs the testbench on the RTL and on the netlists, but it never
-shifts the scan chains, it starts its netlist runs from random values rather
-than unknown ones, and its power figure is not split into load and idle.
-Three checks of our own cover the rest. Each has a make target, and a ``-bad`` target that
+shifts the scan chains, it runs the RTL in two states and starts its netlist
+runs from random values rather than unknown ones, and its power figure is not
+split into load and idle. Four checks of our own cover the rest. Each has a make target, and a ``-bad`` target that
 feeds it a broken input and passes only if the check then fails. The
 simulator and the power tool that they call are set in ``tools/``.
 
@@ -101,6 +101,115 @@ which ``s_axil_bvalid`` has lost its reset
    * - RTL without the reset of ``s_axil_bvalid``
      - fail: ``s_axil_bvalid`` is X at the first checked edge (30.8 ns)
      - 0.2 s
+
+Four-state testbench
+~~~~~~~~~~~~~~~~~~~~
+
+The top-level testbench also runs in the simulator, four-state from unknown
+values, with the RTL's assertions on. Among them are the phase unit's
+``reference_idle_after_read``, ``reference_capture_edge`` and
+``reference_clock_open``, on which the multicycle path from the reference
+store in ``constraints/meander.sdc`` rests. ``make four-state-bench`` runs
+every run that ``design.json`` lists, one after another. A run passes when the
+simulator exits with 0, the bench prints ``BENCH PASS`` and no assertion has
+failed. The bench prints ``BENCH FAIL`` with exit code 0, so the exit code
+alone is not enough.
+
+::
+
+   make four-state-bench
+   make four-state-bench FOUR_STATE_RTL='$(ECO_RTL)' \
+       FOUR_STATE_BENCH='$(ECO_SRC)/tb/meander_tb.sv' FOUR_STATE_DESIGN='$(ECO_DESIGN)'
+
+The second form runs the revision 1 copy with its twelve runs, after
+``make eco-sources``. ``FOUR_STATE_BENCH`` defaults to the power check's
+bench. ``make four-state-bench-bad`` runs ``idle`` on a copy of the phase unit
+in which ``capture_valid`` follows ``store_reading`` directly, so the
+reference word is taken on the first edge after the read
+(``tests/cases/four_state_bench_bad/move_capture.py``). The zero-delay
+simulation still gives the right words, and only the assertions catch it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design and bench
+     - Result
+     - Run time
+   * - RTL, 11 runs
+     - pass
+     - 35 to 37 s
+   * - revision 1 copy, 12 runs
+     - pass
+     - 48 s
+   * - RTL with the capture one edge early, ``idle``
+     - fail: 1,920 failures of ``reference_capture_edge`` and 960 of
+       ``reference_idle_after_read``, with every word correct
+     - 1.6 s
+   * - RTL with the bench's earlier power-on, 11 runs
+     - fail: four failures of ``reference_capture_edge`` in each run
+     - 39 s
+
+Netlists were not run in this check.
+
+Early failures of the capture check
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+With the bench's earlier power-on, every run on both revisions failed
+``reference_capture_edge`` twice in each engine, on engine 0 at 242.298 and
+249.990 ns and on engine 1 at 334.602 and 342.294 ns (about 770 ns later in
+``tables``). Sign-off's Verilator runs of the bench passed. The cause lies in the
+assertion's history and not in the design.
+
+The phase unit runs on its engine's clock, and the engine's root gate is shut
+through the whole reset. That clock ticks once at 3.846 ns, from the gate's
+unknown latch state and before the reset has reached the unit. It does not
+tick again until the host's first window table write opens the gate. At the
+next two ticks ``$past(rst_n, 2)`` and ``$past(store_reading, 2)`` reach
+back to the first tick and are X, so the property is X and fails. Verilator
+starts the history at 0, and the reset term then holds the check off. A
+``$display`` trace on the unit's clock in ``idle`` shows it (times in ps):
+
+::
+
+      3846 tick=1 core_rst_n=0 rst_n=x store_reading=x capture_valid=x past1_rst_n=x past2_rst_n=x past2_store_reading=x
+    242298 tick=2 core_rst_n=1 rst_n=1 store_reading=0 capture_valid=0 past1_rst_n=x past2_rst_n=x past2_store_reading=x
+    249990 tick=3 core_rst_n=1 rst_n=1 store_reading=0 capture_valid=0 past1_rst_n=1 past2_rst_n=x past2_store_reading=x
+    257682 tick=4 core_rst_n=1 rst_n=1 store_reading=0 capture_valid=0 past1_rst_n=1 past2_rst_n=1 past2_store_reading=0
+
+The failures fall on ticks 2 and 3. The store had not been accessed, and
+``store_reading`` and ``capture_valid`` were 0, so no read could be captured
+on any edge. Nor can the design capture on another edge later.
+``capture_valid`` is ``store_reading`` delayed by two edges of the datapath
+clock, and the datapath gate's enable includes ``store_enable`` and
+``read_launched``, so both edges after a read reach those registers. With a
+known history the check holds in every run on both revisions. No race
+between the engine clock, on which the assertions sample, and the gated
+clocks a delta later was seen either.
+
+The reference store was not involved. The hold warnings at the same times
+come from the window table, whose first write changes the macro's enable in
+the time step of its clock edge. Every macro input is driven by a register
+on the macro's own clock, so each change lands 0 ps after the edge against
+the model's hold time of 1 ns. The warnings therefore appear all through
+every run (2,700 in ``idle``), and because the model's notifier drives
+nothing, they change no value.
+
+The bench's power-on now holds ``test_mode`` high for the first two core
+edges of the reset, which the integration notes allow while the resets are
+asserted. Every clock gate is then open, and each gated clock ticks with its
+reset low:
+
+::
+
+      3846 tick=1 core_rst_n=0 rst_n=0 store_reading=0 capture_valid=0 past1_rst_n=x past2_rst_n=x past2_store_reading=x
+     11538 tick=2 core_rst_n=0 rst_n=0 store_reading=0 capture_valid=0 past1_rst_n=0 past2_rst_n=x past2_store_reading=x
+    242298 tick=3 core_rst_n=1 rst_n=1 store_reading=0 capture_valid=0 past1_rst_n=0 past2_rst_n=0 past2_store_reading=0
+
+Apart from the failures, the runs print the same lines as before, including
+the ``FIGURE`` lines, and sign-off's Verilator runs of the bench still pass.
+Note that registers without a reset in the gated domains now take two edges
+during the reset, so one whose input is constant in reset starts known in
+this bench. The four-state reset check keeps ``test_mode`` low throughout.
 
 Idle power
 ~~~~~~~~~~
@@ -223,14 +332,20 @@ copy and runs all its unit testbenches on its RTL. The bench sends eight
 sweeps of sub-sweeps 0, 7 and 14 with a new fade floor in each (3000, 1300,
 700, 12000, 300, 2400, 1300 and 0), so bins fade and recover. Its own
 reference takes a bin's new phase unless the bin is faded and has a valid
-reference, and every difference of the next sweep is checked against it. That
-shows the lanes that the store wrote and kept, without reading the SRAM model.
-Bins are 1 to 7 idle cycles apart, and half of them come at the full rate of
-one idle cycle, because only then can a bin pass while a later group's read
-holds a write-back off. The bench counts those cycles from the unit's
-write-back handshake, and fails unless at least one of them sees a passing bin
-whose lane-write bit differs from that of the waiting word. The last sweep's
-write-back is not checked, because no sweep follows it.
+reference, and every difference of the next sweep is checked against it.
+Every write-back is also compared with that reference as it happens. The
+bench queues the word that the store must hold after each group (address and
+all four lanes, kept lanes with their old phase), checks the address of each
+write, and reads the written word from the SRAM model's array on the next
+falling edge. After the last sweep it reads all 192 words of the three
+sub-sweeps once more, because nothing else reads the last write-back. The
+number of compared words must equal the unit's write count, and at least one
+kept lane must be among them. Bins are 1 to 7 idle cycles apart, and half of
+them come at the full rate of one idle cycle, because only then can a bin
+pass while a later group's read holds a write-back off. The bench counts
+those cycles from the unit's write-back handshake, and fails unless at least
+one of them sees a passing bin whose lane-write bit differs from that of the
+waiting word.
 
 .. list-table::
    :header-rows: 1
@@ -239,19 +354,30 @@ write-back is not checked, because no sweep follows it.
    * - RTL
      - Result
    * - revision 1
-     - pass, 6,144 bins, 2,211 lanes kept, 1,962 differences taken against a
-       kept phase, 75 cycles of write-back wait with a bin passing, 21 of them
-       with another lane-write bit
+     - pass, 6,144 bins, 1,536 write-backs and 192 words read back compared,
+       2,211 lanes kept, 1,962 differences taken against a kept phase, 75
+       cycles of write-back wait with a bin passing, 21 of them with another
+       lane-write bit
    * - base revision
-     - fail with 1,906 errors, the first being ``bin 13 of sub-sweep 0:
-       difference 31122, expected 56538``
+     - fail with 4,053 errors (1,906 differences and 2,147 store lanes)
    * - revision 1 with the first three lane-write bits taken when the write
        is issued
-     - fail with 25 errors, the first being ``bin 32 of sub-sweep 0:
-       difference 45374, expected 15608``
+     - fail with 54 errors (25 differences and 29 store lanes)
+   * - revision 1, lane 2 always written
+     - fail with 1,089 errors, the first being ``store write-back, sweep 1
+       sub-sweep 0 word 4 lane 2 (bin 18, kept): 46240, expected 34174``
+   * - revision 1, lane 0's mask bit inverted
+     - fail with 2,904 errors
+   * - revision 1, lane 1 not written in the last sweep only
+     - fail with 372 errors, all of them store lanes, which the bench before
+       release 1.1 passed
 
-Ten further seeds passed on revision 1 with 66 to 105 wait cycles, 19 to 30
-of them with another bit. A second patch gives the unwrap unit's testbench the
+``tests/units/phase_mask_bad.sh`` builds the three broken masks from the
+patched RTL and requires the bench to fail on each and pass on the good copy
+(about 40 s).
+
+Before release 1.1, ten further seeds passed on revision 1 with 66 to 105
+wait cycles, 19 to 30 of them with another bit. A second patch gives the unwrap unit's testbench the
 revision 1 rule (a faded bin with a reference takes a zero step). It checks
 2,048 words on revision 1 without error, and fails on the base revision's
 unwrap with 281 errors, 187 of them faded bins with a reference and 94 later

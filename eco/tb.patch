@@ -141,7 +141,7 @@
      end
      if (last !== (position == 255)) begin
        fail($sformatf("sweep %0d sub-sweep %0d bin %0d: tlast %b", sweep, subsweep, want[7:0], last));
-@@ -1738,6 +1830,12 @@
+@@ -1746,6 +1838,12 @@
      expect_counters();
    endtask
  
@@ -154,7 +154,7 @@
    // Throughput over every cycle in which a sample was offered
    task automatic check_throughput(input bit print);
      longint permille;
-@@ -1834,6 +1932,10 @@
+@@ -1842,6 +1940,10 @@
            run_plain();
            check_throughput(1'b0);
          end

@@ -17,7 +17,8 @@ check_models = $(check_kit)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 check_typical_libs = $(check_kit)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                      $(foreach sram,$(check_srams),$(check_kit)/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib)
 
-.PHONY: scan-shift scan-shift-bad four-state four-state-bad idle-power idle-power-activity idle-power-bad
+.PHONY: scan-shift scan-shift-bad four-state four-state-bad four-state-bench four-state-bench-bad \
+        idle-power idle-power-activity idle-power-bad
 
 # Scan shift through every chain, on the final netlist unless NETLIST is given
 SCAN_DIR ?= $(CHECKS_DIR)/scan
@@ -59,6 +60,53 @@ four-state-bad:
 	! $(MAKE) --no-print-directory four-state NETLIST= FOUR_STATE_DIR=$(CHECKS_DIR)/four_state_bad \
 	    FOUR_STATE_RTL="$(filter-out rtl/registers.sv,$(RTL)) $(CHECKS_DIR)/four_state_bad/registers.sv"
 	grep -q '^FOUR-STATE FAIL' $(CHECKS_DIR)/four_state_bad/reset.log
+
+# Top-level testbench in four states with assertions, one run after another
+# The runs start in a folder that links tests/ and the build folder, because
+# the base bench reads tests/cases/ and the revision 1 copy reads
+# build/eco/src/tests/cases/ from where it starts. A run that prints BENCH FAIL
+# still exits with 0, so the verdict line is checked too.
+BENCH_DIR ?= $(CHECKS_DIR)/four_state_bench
+FOUR_STATE_BENCH ?= $(POWER_BENCH)
+FOUR_STATE_DESIGN ?= design.json
+bench_runs = $(shell python3 -c 'import json, sys; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(FOUR_STATE_DESIGN))
+
+four-state-bench:
+	test -n "$(strip $(bench_runs))" || { echo 'FOUR-STATE BENCH FAIL: no runs in $(FOUR_STATE_DESIGN)'; exit 1; }
+	mkdir -p $(BENCH_DIR)/start
+	ln -sfn $(abspath $(BUILD)) $(BENCH_DIR)/start/build
+	ln -sfn $(CURDIR)/tests $(BENCH_DIR)/start/tests
+	printf '%s\n' $(check_models) $(abspath $(FOUR_STATE_RTL) $(FOUR_STATE_BENCH)) >$(BENCH_DIR)/files.f
+	for run in $(bench_runs); do \
+	    status=0; \
+	    (cd $(BENCH_DIR)/start && \
+	        $(call check_sim,$(abspath $(BENCH_DIR))/files.f,meander_tb) +test=$$run) \
+	        >$(BENCH_DIR)/$$run.log 2>&1 || status=$$?; \
+	    if [ $$status = 0 ] && grep -q '^BENCH PASS' $(BENCH_DIR)/$$run.log && \
+	        ! grep -q 'assertion failed' $(BENCH_DIR)/$$run.log; then \
+	        echo "$$run: pass"; \
+	    else \
+	        echo "$$run: fail, exit code $$status, $$(grep -c 'assertion failed' $(BENCH_DIR)/$$run.log) assertion failures"; \
+	    fi; \
+	done | tee $(BENCH_DIR)/summary.log
+	if grep -q ': fail' $(BENCH_DIR)/summary.log; then \
+	    echo 'FOUR-STATE BENCH FAIL' | tee -a $(BENCH_DIR)/summary.log; exit 1; \
+	fi
+	echo 'FOUR-STATE BENCH PASS' | tee -a $(BENCH_DIR)/summary.log
+
+# The check must fail on a phase unit that captures the reference word on the
+# first edge after the read, one edge before the multicycle path allows. The
+# zero-delay simulation still gives the right words, so only the assertions
+# can catch it. One run is enough.
+four-state-bench-bad:
+	mkdir -p $(CHECKS_DIR)/four_state_bench_bad
+	python3 tests/cases/four_state_bench_bad/move_capture.py rtl/phase_unit.sv \
+	    $(CHECKS_DIR)/four_state_bench_bad/phase_unit.sv
+	! $(MAKE) --no-print-directory four-state-bench BENCH_DIR=$(CHECKS_DIR)/four_state_bench_bad \
+	    FOUR_STATE_RTL="$(filter-out rtl/phase_unit.sv,$(RTL)) $(CHECKS_DIR)/four_state_bench_bad/phase_unit.sv" \
+	    bench_runs=idle
+	grep -q '^idle: fail' $(CHECKS_DIR)/four_state_bench_bad/summary.log
+	grep -q 'reference_capture_edge' $(CHECKS_DIR)/four_state_bench_bad/idle.log
 
 # Idle to full load power
 # The workload runs once to find the bench's windows, then once more for each

@@ -1142,7 +1142,15 @@ module meander_tb;
     core_rst_n = 1'b0;
     adc_rst_n = 1'b0;
     axil_rst_n = 1'b0;
-    core_edges(8);
+
+    // Hold test_mode high for the first two edges of the reset, so that every
+    // gated clock ticks while its reset is asserted. Otherwise an engine clock
+    // first ticks long after the reset, and a four-state simulator finds only
+    // unknown values in the history of the assertions' $past terms.
+    test_mode = 1'b1;
+    core_edges(2);
+    test_mode = 1'b0;
+    core_edges(6);
     #(RESET_SKEW_NS - DRIVE_NS);
     core_rst_n = 1'b1;
     adc_rst_n = 1'b1;
