@@ -214,15 +214,112 @@ layout.
        25 C, and 1.32 V and -40 C (the kit's SRAM views at -55 C)
    * - ``meander_func.sdc``, ``meander_shift.sdc``
      - constraints of each mode, with resolved port delays
+   * - ``meander_view_check.txt``
+     - port slack of each timing model against flat timing of the layout
 
 Each timing model is written in a session of its own, from the functional SDC
 without its driving cells, so that the chip's own drivers count in their
 place. Its library name carries the revision and the corner (for example
-``meander_base_slow``). Against flat timing of the routed layout under the same
-port constraints, the models give the output arcs within 1 ps and are
-pessimistic on input setup and hold, by up to 0.21 ns at the slow corner and
-0.09 ns at the fast one. We compared the ADC and phase stream ports of the
-base revision.
+``meander_base_slow``). The models cover the functional mode only. They are
+written with ``scan_en`` and ``test_mode`` held at 0, so they have no scan
+arcs, and the shift-mode budgets come with ``meander_shift.sdc`` alone.
+
+The setup and hold arcs of a model already hold the block's derate (0.95 early
+and 1.05 late on cell and net delays), because they are measured in a session
+that reads it. The clock-to-output arcs are stored without it, so the chip's
+own ``set_timing_derate`` applies to them as to any cell. A chip that times
+with the same derate gets the block's port timing, as the comparison below
+shows. A chip without one reads the inputs pessimistic by the derate, by up
+to 0.22 ns at the slow corner and 0.10 ns at the fast one on the base layout
+of release 1.0. This was the input pessimism that we first reported for these
+views, when flat timing and the models were compared without a derate.
+
+Comparison with flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` checks every model against flat timing of the same routed
+layout, one corner a session on each side. The flat side reads the routed
+layout, its SPEF and ``meander_func.sdc``. The model side places the model as
+the only cell of a wrapper netlist and reads the same SDC, with three changes
+that the model needs:
+
+- each ``-reference_pin`` is replaced by that register's clock arrival at the
+  corner, which the flat session measures (late for an input's maximum delay
+  and an output's minimum delay, early for the other two);
+- ``axil_clk`` is created on the ``core_clk`` port beside its master, with a
+  false path between the two clocks, because the model carries both on one pin
+  and no port path of the layout goes from one to the other;
+- the multicycle path from the reference stores is left out, because it only
+  touches paths inside the block.
+
+For every port of the ADC stream (``s_axis_adc_*``), the phase stream
+(``m_axis_phase_*``), AXI4-Lite (``s_axil_*``) and ``axil_phase``, the worst
+setup and hold slack of the two sides is compared. A difference is the model's
+slack minus the flat slack, so a negative one is pessimistic. The table in
+``meander_view_check.txt`` gives, for each group, corner, direction and check,
+the number of ports compared and the largest difference. Ports that no path
+reaches on either side are counted apart. These are 22 AXI4-Lite inputs:
+bits 1:0 of both addresses, ``s_axil_wdata[31:16]`` and ``s_axil_wstrb[3:2]``.
+
+Flat timing gets one credit that no model can have. The SDC times an output
+against an inner register, and that register's clock path shares most of the
+tree with the register that launches the output, so the flat run removes the
+common part of the two paths from the check (clock reconvergence pessimism,
+CRPR). At the chip, the capturing register is outside the block and shares
+only the path up to ``core_clk`` or ``adc_clk``. The flat session therefore
+also times the ports without CRPR, and the check judges the residual, the
+model's slack minus that flat slack. The target fails when a residual is
+above 5 ps (optimistic) or below -25 ps (pessimistic), when a port has a slack
+on one side only, or when a group or direction has no port compared. The
+pessimism bound lies below the 34 to 223 ps by which each group's inputs moved
+when the derate was left out of both sides, and it leaves room for the few
+picoseconds that the model's tables and lumped pin capacitances cost.
+
+The largest difference per group and corner, in ns, for setup or hold, from
+the base layout of release 1.0, rebuilt from tag v1.0 (``make handoff-base``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Slow
+     - Typical
+     - Fast
+   * - ADC stream inputs
+     - -0.002
+     - -0.001
+     - -0.001
+   * - ADC stream output
+     - -0.073
+     - -0.047
+     - -0.033
+   * - Phase stream input
+     - -0.001
+     - 0.000
+     - 0.000
+   * - Phase stream outputs
+     - -0.039
+     - -0.026
+     - -0.019
+   * - AXI4-Lite inputs
+     - -0.003
+     - -0.003
+     - -0.003
+   * - AXI4-Lite outputs
+     - -0.180
+     - -0.121
+     - -0.085
+   * - ``axil_phase``
+     - -0.004
+     - -0.004
+     - -0.004
+
+The inputs agree within 4 ps. The outputs are pessimistic by the flat run's
+CRPR alone, up to 0.18 ns for AXI4-Lite at the slow corner, whose registers
+share the gated clock with the reference register. Without CRPR, every
+residual lies between -4 ps and +3.3 ps. The revision after the late change
+gets the same check from ``make handoff``, but we have not run it on the
+release 1.0 layout of that revision.
 
 Every model rests on the parasitics in ``meander.spef``, one extraction of the
 routed layout, and its library comment says so. The layout flow's platform
@@ -254,3 +351,27 @@ The late change is an edit of the routed base layout, so each revision has its
 own GDS, netlist, parasitics, timing models and SDC, and their reference
 registers for the port delays can differ. The views of one revision must not
 be mixed with those of the other.
+
+Fixes in metal
+--------------
+
+From release 1.1 the base layout is ready for a fix made in the metal and via
+layers alone, once the chip's base layers are released.
+
+* Spare cells. 51 clusters sit on a 180 um grid over the standard-cell area,
+  and larger sites sit at the write paths of the three stores and at the
+  input FIFO's write side. A cluster holds 2 NAND2, 2 NOR2, 2 inverters, 2
+  MUX2, an AOI21, an OAI21, an XOR2, 2 BUF2 and 2 scan flops on the clock
+  branch that most flops around it use. Gate inputs are tied low, flops are
+  reset high and sit in the scan chains, so a fix that uses a flop changes
+  only its data input, and the chain listing keeps it. The floorplan notes
+  give the sites and their content.
+* Revision field. Each bit of ``CONFIG`` bits 15:8 comes from a tie-high and
+  a tie-low cell placed side by side beside the gate that reads it
+  (``u_registers.g_revision[N].u_bit.u_high`` and ``u_low``). A new revision
+  moves that gate's pin from one cell to the other. Release 1.1's late change
+  sets revision 1 this way.
+
+A fix in metal keeps every cell in its place, so the abstract and the pins
+stay valid, and the netlist, parasitics, GDS and timing models are delivered
+again.

@@ -56,6 +56,74 @@ if {[info exists ::env(SLACK_FILE)]} {
     close $report
 }
 
+# Port slack of the flat layout
+# The hand-off SDC times an output against an inner register, whose clock
+# path shares the tree with the launching register, so the flat slack gets a
+# CRPR credit that no view can have. The slack is also written without it.
+if {[info exists ::env(PORT_SLACK_FILE)]} {
+    source [file join [file dirname [info script]] handoff_ports.tcl]
+    write_port_slacks $::env(PORT_SLACK_FILE) [lindex $corners 0]
+    set sta_crpr_enabled 0
+    write_port_slacks $::env(NO_CRPR_SLACK_FILE) [lindex $corners 0]
+    set sta_crpr_enabled 1
+}
+
+# Constraints for a timing view
+# A view has no inner pins, so its wrapper reads these constraints with each
+# -reference_pin resolved to a plain delay at this one corner. An input adds
+# the reference's late arrival to its maximum delay and the early one to its
+# minimum, and an output subtracts the early arrival from its maximum and the
+# late one from its minimum, which is how the flat timing reads them.
+if {[info exists ::env(VIEW_SDC)]} {
+    if {[llength $corners] != 1} {
+        error "constraints for a view are resolved at one corner, not at $corners"
+    }
+    set source [open $sdc_file]
+    set commands [split [string map {"\\\n" ""} [read $source]] "\n"]
+    close $source
+
+    set constraints [open $::env(VIEW_SDC) w]
+    puts $constraints "# Meander-OFDR $::env(MODE) mode for the timing view of revision $::env(REVISION),\
+                       corner $corners, reference arrivals resolved"
+    set moved_clocks {}
+    foreach command $commands {
+        if {[regexp {^create_clock -name (\S+) .*\[get_ports \{(\S+)\}\]$} $command -> clock port]} {
+            set clock_of_port($port) $clock
+        }
+
+        if {[regexp {^(set_(input|output)_delay) (\S+) (.*) -reference_pin \[get_pins \{([^\}]*)\}\] (.*)$} \
+                 $command -> name side delay options pin ports]} {
+            set late [expr {[string match "* -max *" " $options "] == ($side eq "input")}]
+            set arrival [get_property [get_pins $pin] [expr {$late ? "arrival_max_rise" : "arrival_min_rise"}]]
+            set delay [expr {$side eq "input" ? $delay + $arrival : $delay - $arrival}]
+            puts $constraints "$name [format %.4f $delay] $options $ports"
+            continue
+        }
+
+        # The view carries a generated clock on the clock pin of its master.
+        # The two are kept apart there, because no port path of the flat
+        # layout goes from one to the other.
+        if {[regexp {^(create_generated_clock -name (\S+) .*-source \[get_ports \{(\S+)\}\].*) \[get_pins \{[^\}]*\}\]$} \
+                 $command -> head clock port]} {
+            set master $clock_of_port($port)
+            puts $constraints "$head -add -master_clock \[get_clocks {$master}\] \[get_ports {$port}\]"
+            lappend moved_clocks $clock $master
+            continue
+        }
+
+        # Commands on inner cells and pins only touch paths inside the view
+        if {[regexp {^(# Meander-OFDR|current_design )} $command] || [regexp {\[get_(cells|pins) } $command]} {
+            continue
+        }
+        puts $constraints $command
+    }
+    foreach {clock master} $moved_clocks {
+        puts $constraints "set_false_path -from \[get_clocks {$clock}\] -to \[get_clocks {$master}\]"
+        puts $constraints "set_false_path -from \[get_clocks {$master}\] -to \[get_clocks {$clock}\]"
+    }
+    close $constraints
+}
+
 # Mode constraints with resolved port delays
 # The writer's header lists this session's libraries, and it ties the driving
 # cell to the slow library. Both are dropped, so that the file reads alone at
