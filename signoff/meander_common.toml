@@ -67,9 +67,3 @@ reason = "lockup latches that the scan stitching puts where a chain passes from 
 what = "unread_input"
 names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
 reason = "AXI4-Lite is 32 bits wide, but every register and table entry holds 16 bits or fewer, and words are aligned, so the byte offset and the upper data and strobe bits have nothing behind them"
-
-# The kit's extra DRC rules take over an hour on this die, and a release leaves
-# them out above 10,000 cells, so sign-off runs the main rules as a release
-# does. The extra rules are run on each layout separately (runs/).
-[decks]
-extra_rules = false
