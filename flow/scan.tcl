@@ -167,6 +167,21 @@ foreach region $regions {
         foreach item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {
             lappend ordered [lindex $item 2]
         }
+
+        # A group may not end on a synchronizer's first stage either,
+        # because a lockup latch or a flop of another branch may follow it,
+        # and that stage must feed no element but its own second stage.
+        set last [expr {[llength $ordered] - 1}]
+        for {set index $last} {$index > 0} {incr index -1} {
+            if {![string match *first_stage* [[lindex $ordered $index] getName]]} {
+                break
+            }
+        }
+        if {$index != $last && ![string match *first_stage* [[lindex $ordered $index] getName]]} {
+            set kept [lindex $ordered $index]
+            set ordered [lreplace $ordered $index $index]
+            lappend ordered $kept
+        }
         set count [llength $flops]
         set centre [serpentine_key [expr {$sum_x / $count}] [expr {$sum_y / $count}] $band]
         lappend keyed_groups [list {*}$centre $ordered]
