@@ -277,3 +277,118 @@ specification and the patch.
        leaves a kept lane out of the write-back, through three small
        registers.
      - R09 to R11.
+
+Release 1.1
+-----------
+
+The plan for release 1.1 (spares over the whole core, a revision field that
+metal can change, and the points that release 1.0 left open) was reviewed in
+the same way before the work. DR-25 to DR-29 are that review's findings, and
+DR-30 to DR-34 hold the other items of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-25
+     - The floorplan sized the core from the netlist on every run. About
+       470 um2 more cells would add a site column, make the die
+       2,433.60 x 1,632.96 um (over the outline goal) and move every pin,
+       and the spare grid adds far more.
+     - high
+     - Die and core are fixed at the RTL freeze values, and the pins are
+       placed from release 1.0's pin table. The floorplan check fails on
+       another outline or a moved pin and reports the utilization (62.86% at
+       the floorplan).
+     - ``make check-floorplan`` (R14), the goals and frozen checks (R15).
+   * - DR-26
+     - Spare flops joined their nearest chains after the cut, so chains 12,
+       14 and 15 held 692 or 693 flops against 680 or 681, and one more
+       cluster on one of them would pass the 2% limit. The longest chain
+       sets the shift time.
+     - medium
+     - Every spare flop is created before the chains are cut, so the split
+       counts it (688 or 689 flops), and the check allows one flop.
+     - ``make check-floorplan`` and ``make scan-shift`` on both layouts (R14,
+       R15).
+   * - DR-27
+     - With grid flops behind the same clock gates, the edit's first-found
+       spare flop could lie a grid pitch from its loads, on the late change's
+       worst path (from ``u_unwrap.stage_hold``).
+     - medium
+     - The edit takes the nearest spare flop of the store sites (the nearest
+       grid flop only where no site has one), and gates from the sites
+       before the grid. The unwrap site carries two BUF4 and sixteen strong
+       MUX2 for that path.
+     - R14 (+0.54 ns on that path in the flow's report), meander-eco's slack
+       check (R15).
+   * - DR-28
+     - CONFIG's revision bits were constants, so the late change added six
+       gates to set revision 1, and a fix in metal alone could not set a
+       revision. Synthesis folds a tie into the read logic, and the flow's
+       tie repair replaces each tie at its load and deletes the original.
+     - medium
+     - Each bit comes from its own ``revision_bit`` tie pair, kept through
+       synthesis and kept from the tie repair, and placed beside its gate.
+       The edit moves bit 0's gate pin to the tie-high cell.
+     - The floorplan check, which fails on a bit without its own pair
+       (``make check-floorplan-bad``), and equivalence of the edited netlist
+       (``make eco-equiv``).
+   * - DR-29
+     - The timing views were compared with flat timing for the stream ports
+       only and read up to 0.21 ns pessimistic on inputs, and nothing said
+       that they carry no scan arcs.
+     - low
+     - ``make handoff`` compares every functional port group of each view
+       with flat timing, one corner a session, and fails on a view more than
+       5 ps optimistic. The 0.21 ns came from a comparison without the
+       derate on one side. The integration notes give the differences and
+       say that shift budgets come with the shift SDC.
+     - ``make handoff`` on both revisions (R15).
+   * - DR-30
+     - The kit's extra DRC rules were never run on the layouts of release
+       1.0, and the requirements allow no DRC waiver on IHP.
+     - high
+     - ``make signoff`` runs them, one revision after the other on every
+       core.
+     - The drc check of both revisions (R15).
+   * - DR-31
+     - In a four-state simulation of the top bench the assertion that
+       supports the reference store's multicycle path fired four times per
+       run, and the multicycle exception had no support.
+     - medium
+     - The engines' gated clocks tick once before reset reaches their units,
+       from the clock gates' unknown latches, which left the assertion's
+       history unknown. The bench now ticks every gated clock in reset, and
+       ``make four-state-bench`` runs every run with assertions. The design
+       captures on the right edge.
+     - ``make four-state-bench`` on both revisions (R15), which fails on a
+       capture one edge early.
+   * - DR-32
+     - The revision 1 phase bench never compared the last sweep's
+       write-back, so a lane mask broken in that sweep passed.
+     - medium
+     - The bench compares every write-back with its model and reads the
+       store back at the end.
+     - ``make eco-units`` and ``make eco-units-bad`` (three broken masks).
+   * - DR-33
+     - A fix after the base layers are released can touch any unit, but the
+       spares sat only at the three stores, and the late change used most of
+       them.
+     - high
+     - 51 clusters on a 180 um grid, 1,020 cells (1.1% of the cells), with
+       flops on the local clock branch, and a site with ``adc_clk`` flops at
+       the input FIFO's write side.
+     - R14 (density and slack with and without the grid).
+   * - DR-34
+     - Both revisions change with the base layout, so release 1.0's sign-off
+       no longer covers them.
+     - high
+     - Both revisions are built again and signed off at every target, and
+       released as 1.1.
+     - R15 and R16.

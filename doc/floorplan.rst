@@ -13,6 +13,11 @@ core edge flush with the east edge.
 
 .. image:: ../runs/floorplan.png
 
+The picture shows the placed base layout of release 1.1 (``make
+floorplan-image``): SRAMs in brown within their halos, standard cells in
+blue, spare clusters of the grid in red, the store and input FIFO sites in
+orange and the revision ties in green.
+
 Every macro is found by its instance path and placed relative to the core's
 edges and its center line. The scripts are ``flow/floorplan.tcl`` (macros
 and keep-outs), ``flow/tracks.tcl``, ``flow/footprint.tcl`` (pins),

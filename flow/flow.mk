@@ -119,13 +119,12 @@ check-clock-tree: $(CHECK_RESULTS)/$(CLOCK_TREE_STAGE).def
 check-clock-tree-bad: $(CHECK_RESULTS)/$(CLOCK_TREE_STAGE).def
 	! SKEW_LIMIT=0.01 $(MAKE) --no-print-directory check-clock-tree
 
+# The floorplan picture: macros and halos, cells, spare cells (grid red,
+# sites orange) and revision ties (green), from the placed layout
 floorplan-image: $(flow_results)/3_place.def
-	printf '%s\n' \
-	    'foreach lef {$(flow_lefs)} { read_lef $$lef }' \
-	    'read_def $<' \
-	    'save_image -width 1600 $(CURDIR)/$(FLOW_BUILD)/meander_place.png' \
-	    >$(FLOW_BUILD)/image.tcl
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(FLOW_BUILD)/image.tcl
+	DEF_FILE=$< SVG_FILE=$(FLOW_BUILD)/meander_place.svg LEF_FILES="$(flow_lefs)" \
+	    $(OPENROAD) -no_init -exit scripts/floorplan_svg.tcl
+	convert $(FLOW_BUILD)/meander_place.svg -resize 900x -colors 64 runs/floorplan.png
 
 # The README's picture of the routed layout
 layout-image: $(flow_results)/6_final.def

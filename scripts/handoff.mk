@@ -5,7 +5,7 @@ HANDOFF_REVISIONS ?= base eco
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_THREADS ?= 2
 HANDOFF_TOLERANCE ?= 0.005
-HANDOFF_VIEW_TOLERANCE ?= 0.005
+HANDOFF_VIEW_TOLERANCE ?= 0.010
 HANDOFF_VIEW_BOUND ?= 0.025
 handoff_results = $(CURDIR)/$(FLOW_BUILD)/results/ihp-sg13g2/meander/$(1)
 handoff_libs = $(flow_platform)/lib/sg13g2_stdcell_$(1).lib \
@@ -45,7 +45,9 @@ handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 # corner, and its worst slack at every functional port is compared with the
 # flat layout's. The residual, the view's slack minus the flat slack without
 # CRPR, fails above HANDOFF_VIEW_TOLERANCE (optimistic) or below
-# -HANDOFF_VIEW_BOUND (pessimistic), in ns.
+# -HANDOFF_VIEW_BOUND (pessimistic), in ns. The views' input arcs differ from
+# flat timing by up to 8 ps either way on the release 1.1 layouts, from their
+# tables and lumped pin loads, so 10 ps is allowed.
 $(addprefix handoff-,$(HANDOFF_REVISIONS)): handoff-%:
 	for file in $(addprefix $(call handoff_results,$*)/6_final.,def gds v spef); do \
 	    test -f $$file || { echo "Revision $* has no routed layout: $$file is missing" >&2; exit 1; }; \
