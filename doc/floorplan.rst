@@ -409,32 +409,39 @@ Placement and routing
 ---------------------
 
 The figures below are from run R05, the first routed layout (netlist of
-77,460 cells, 11,207 flops), at the slow corner with 5% derates, the final
-uncertainties, scan flops and clock gates. The run records in ``runs/`` give
-the earlier placements.
+77,460 cells, 11,207 flops), and from run R15, the base layout of release 1.1
+(77,053 cells, with the spare grid), at the slow corner with 5% derates, the
+final uncertainties, scan flops and clock gates. The run records in ``runs/``
+give the other placements.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
+     - R05
+     - R15
    * - Utilization at the floorplan
      - 63.0%
+     - 62.86%
    * - Utilization after routing (cells and macros over the core)
      - 63.9%
-   * - ``core_clk`` setup, worst slack at placement (ideal clocks)
-     - +0.53 ns
+     - 64.17%
    * - ``core_clk`` insertion delay and skew, routed, every register and SRAM
        clock pin
      - 2.11 ns, 0.38 ns
+     - 1.97 ns, 0.356 ns
    * - Global routing overflow
+     - 0
      - 0
    * - Detailed routing violations
      - 0
+     - 0
    * - Sign-off setup slack, slow corner
      - +0.570 ns
+     - +0.612 ns
    * - Sign-off hold slack, fast corner
      - +0.044 ns
+     - +0.035 ns
 
 During placement the flow leaves ``scan_en`` free, so that hold repair also
 covers the shift paths, while ``test_mode`` is held at 0 as at sign-off.

@@ -45,10 +45,14 @@ of that chain.
    * - Netlist
      - Result
      - Run time
-   * - routed (``6_final.v``), 11,207 flops, 680 or 681 per ``core_clk``
-       chain and 318 on ``adc_clk``
+   * - routed (``6_final.v``) of release 1.0, 11,207 flops, 680 to 693 per
+       ``core_clk`` chain and 318 on ``adc_clk``
      - pass, 512 bits per chain
      - 1.4 s
+   * - routed base and late change of release 1.1 (R15), 11,349 flops with
+       the spares, 688 or 689 per ``core_clk`` chain and 326 on ``adc_clk``
+     - pass, 512 bits per chain
+     - not timed
    * - placed (from ``3_place.def``), same chains
      - pass
      - 1.4 s

@@ -154,6 +154,28 @@ decided something is listed beside its row.
      - 1.450
      - :doc:`r13_release`
 
-``signoff.csv`` holds the figures that sign-off recorded in R12.
-``floorplan.png`` shows the first placement and ``layout.png`` the routed
-base layout of R12.
+   * - R14
+     - 63604b6
+     - route, base and late change (flow reports)
+     - +0.46 base in the flow (release 1.0 rebuilt: +0.71), +0.407 at sign-off
+     - 0
+     - +0.041 (fast)
+     - 0
+     - 0
+     - 1.465
+     - :doc:`r14_spare_grid`
+
+   * - R15
+     - cebf472
+     - sign-off of both revisions with the extra DRC rules, PASS
+     - +0.612 base, +0.381 late change
+     - 0
+     - +0.035 (fast)
+     - 0
+     - 0
+     - 1.458
+     - :doc:`r15_signoff_both`
+
+``signoff.csv`` holds the figures that sign-off recorded in R15.
+``floorplan.png`` shows the placed base layout of R15 with its spare cells
+and ``layout.png`` the routed base layout of R15.

@@ -5,38 +5,38 @@ meander,bench_latency_cycles,586
 meander,bench_load_end_ns,149037
 meander,bench_load_start_ns,132653
 meander,bench_throughput_permille,1000
-meander,cell_area_um2,1.44977e+06
+meander,cell_area_um2,1.45843e+06
 meander,core_area_um2,3.88554e+06
 meander,die_area_um2,3.97319e+06
 meander,excepted_endpoints,3363
 meander,exceptions,19
-meander,hold_slack_ns,0.052534
+meander,hold_slack_ns,0.034643
 meander,max_delays_ns,69.9688
 meander,multicycles,3
 meander,period_ns,7.692
-meander,power_mw,131.597
-meander,setup_slack_ns,0.553704
-meander,synth_cells,77460
-meander,timed_endpoints,47745
-meander,wire_length_um,3.96161e+06
+meander,power_mw,129.372
+meander,setup_slack_ns,0.612164
+meander,synth_cells,77053
+meander,timed_endpoints,47957
+meander,wire_length_um,4.01872e+06
 meander-eco,bench_idle_end_ns,203150
 meander-eco,bench_idle_start_ns,200150
 meander-eco,bench_latency_cycles,586
 meander-eco,bench_load_end_ns,149037
 meander-eco,bench_load_start_ns,132653
 meander-eco,bench_throughput_permille,1000
-meander-eco,cell_area_um2,1.44984e+06
+meander-eco,cell_area_um2,1.45843e+06
 meander-eco,core_area_um2,3.88554e+06
 meander-eco,die_area_um2,3.97319e+06
-meander-eco,eco_instances,30
+meander-eco,eco_instances,23
 meander-eco,excepted_endpoints,3363
 meander-eco,exceptions,19
-meander-eco,hold_slack_ns,0.052534
+meander-eco,hold_slack_ns,0.034643
 meander-eco,max_delays_ns,69.9688
 meander-eco,multicycles,3
 meander-eco,period_ns,7.692
-meander-eco,power_mw,131.681
-meander-eco,setup_slack_ns,0.415994
-meander-eco,synth_cells,77876
-meander-eco,timed_endpoints,48047
-meander-eco,wire_length_um,3.97465e+06
+meander-eco,power_mw,129.442
+meander-eco,setup_slack_ns,0.380569
+meander-eco,synth_cells,77812
+meander-eco,timed_endpoints,48259
+meander-eco,wire_length_um,4.02923e+06
