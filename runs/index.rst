@@ -176,6 +176,17 @@ decided something is listed beside its row.
      - 1.458
      - :doc:`r15_signoff_both`
 
+   * - R16
+     - fb0d65d (``v1.1``)
+     - release of both revisions, PASS
+     - +0.612 base, +0.381 late change
+     - 0
+     - +0.035 (fast)
+     - 0
+     - 0
+     - 1.458
+     - :doc:`r16_release`
+
 ``signoff.csv`` holds the figures that sign-off recorded in R15.
 ``floorplan.png`` shows the placed base layout of R15 with its spare cells
 and ``layout.png`` the routed base layout of R15.

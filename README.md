@@ -21,9 +21,9 @@ run, and the project's own checks passed on both layouts. R15 was made by
 `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit cebf472;
 the late change's sign-off ran by hand in the same checkout, alongside the
 end of the base revision's DRC (`runs/r15_signoff_both.rst` says why).
-Release 1.1 is the commit tagged `v1.1`, which changes only documents and
-`runs/signoff.csv` after R15, and `signoff run --release` passed on it for
-both configurations (R16). Release 1.0 (tag `v1.0`, runs R12 and R13) stays
+Release 1.1 is commit fb0d65d, tagged `v1.1`, which changes only documents
+and `runs/signoff.csv` after R15, and `signoff run --release` passed on it
+for both configurations (R16). Release 1.0 (tag `v1.0`, runs R12 and R13) stays
 buildable from its tag. Every figure below is from R15 unless the last
 column names another run; `runs/index.rst` gives each run's commit.
 
