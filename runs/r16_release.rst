@@ -30,3 +30,7 @@ see from its checkout.
 Release 1.0 stays buildable from its tag ``v1.0``. Its base layout was built
 again from the tag for R14 and matched release 1.0's recorded slack within
 the flow's report (+0.71 ns).
+
+``make ci`` passed in a clean clone of commit 140a0b7 with an empty HOME in
+16 min 42 s, alone on the machine (25 min 37 s at 66b1c19 in R15, with a
+sign-off run alongside).
