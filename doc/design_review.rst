@@ -392,3 +392,66 @@ DR-30 to DR-34 hold the other items of the plan.
      - Both revisions are built again and signed off at every target, and
        released as 1.1.
      - R15 and R16.
+
+Release 1.2
+-----------
+
+The plan for release 1.2 (revision 2, a fade floor held for each sub-sweep,
+made in metal and vias alone on revision 1) was reviewed in the same way
+before any edit was written. DR-35 to DR-38 are that review's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-35
+     - Revision 1's path from ``u_registers.fade_floor[1]`` through the
+       compare to engine 1's ``lane_writes[2]`` had +0.531 ns. A spare
+       multiplexer in front of the compare costs 0.37 to 0.48 ns at the slow
+       corner with a grid pitch of wire, and a metal-only edit cannot size or
+       buffer it back.
+     - high
+     - The compare reads the copy alone. The copy loads on the edge that
+       brings bin 0 into the result register, its select decoded from the
+       CORDIC's last-stage valid and tag, so the register file's path ends
+       at the copy's D input with a whole cycle.
+     - Revision 2's setup slack and its worst paths (R17); the
+       ``late_change`` run at revision 2, which writes the floor at every
+       bin-0 edge.
+   * - DR-36
+     - Engine 1's phase unit has too few spares on its datapath clock near
+       the compare: the review expected 15 flops and 15 multiplexers against
+       16.
+     - medium
+     - Spares were counted by query before the edit. Engine 1's branch held
+       13 free flops in all, so three grid flops from other branches moved
+       their clock pin onto a leaf of it, a change of metal alone listed
+       under the frozen check's exceptions. No multiplexer was short.
+     - The count before and after the edit in the floorplan notes, and the
+       edit's slack (R17).
+   * - DR-37
+     - A revision 2 patch among ``eco/*.patch`` either fails on the base RTL
+       and stops every revision 1 target, or turns revision 1's copy into
+       revision 2.
+     - medium
+     - Revision 2's patches live in ``eco/rev2/`` and apply to a copy of
+       revision 1's patched sources in ``build/rev2/``, with their own design
+       description, synthesis and results.
+     - CI's revision 1 targets, unchanged, and ``meander-rev2``'s
+       equivalence and sign-off (R17).
+   * - DR-38
+     - Revision 2 starts from revision 1 as the same ``make`` call rebuilds
+       it, so a commit that moves one base cell, or a tool update, would
+       leave revision 2 passing ``base_layers`` while its masks no longer fit
+       the wafers.
+     - medium
+     - ``flow/rev1_base.digest`` holds the components and the base GDS
+       layers of revision 1 as a rebuild of release 1.1's commit made them,
+       and revision 2's build stops when the rebuilt revision 1 differs.
+     - ``make rev1-base-check`` in CI and ``make signoff``, and
+       ``make rev1-base-check-bad``, which fails on a changed input.

@@ -139,13 +139,15 @@ Phase stream word
    * - 7:0
      - bin number
 
-In revision 1 (``CONFIG`` bits 15:8 read 1) a bin with ``faded`` set and
-``no_reference`` clear repeats its previous unwrapped phase, and its
+From revision 1 (``CONFIG`` bits 15:8 read 1 or more) a bin with ``faded``
+set and ``no_reference`` clear repeats its previous unwrapped phase, and its
 reference stays the phase of the last sweep in which it was not faded or had
-no reference, so its next difference is taken against that older phase. A bin with
-``no_reference`` set reads 0 and takes the new phase as its reference, faded
-or not. In revision 0 every bin takes its new phase as its reference. The
-specification's section *The late change* gives the rule in full.
+no reference, so its next difference is taken against that older phase. A
+bin with ``no_reference`` set reads 0 and takes the new phase as its
+reference, faded or not. In revision 0 every bin takes its new phase as its
+reference. The specification's section *The late change* gives the rule in
+full, and its section *Revision 2* the floor that each sub-sweep is judged
+against from revision 2.
 
 Registers
 ---------
@@ -172,7 +174,7 @@ The register file sits in the core domain. Addresses are byte addresses of
      - RO
      - see text
      - bits 3:0 ``NUM_ENGINES``; bits 15:8 revision (0 base, 1 after the late
-       change)
+       change, 2 with the floor held for each sub-sweep)
    * - 0x008
      - ``CTRL``
      - RW
@@ -276,8 +278,19 @@ Where requests meet
    * - A write to ``CTRL`` or ``FADE_FLOOR`` during a sweep
      - Takes effect on the first ``axil_clk`` edge at which
        ``s_axil_bvalid`` is high, the edge at which the host first sees the
-       response. A new fade floor applies to every bin whose magnitude is
-       compared after that edge.
+       response. Up to revision 1 a new fade floor applies to every bin whose
+       magnitude is compared after that edge.
+   * - A write to ``FADE_FLOOR`` during a sweep, revision 2
+     - Each engine judges a sub-sweep against the floor that it copies on
+       the sub-sweep's bin-0 edge, the edge that takes bin 0 into its result
+       register. A write applies from the first sub-sweep whose bin-0 edge
+       comes after its response edge, and a response on the bin-0 edge itself
+       applies from that engine's next sub-sweep. With the output ready, bin
+       0's word is taken 12 core cycles after the bin-0 edge in engine 0 and
+       13 in engine 1. For example, with engine 0's bin-0 edge of sub-sweep 6
+       at cycle 1000 and engine 1's of sub-sweep 7 at cycle 1266, a response
+       at cycle 999 applies from sub-sweeps 6 and 7, and a response at cycle
+       1000 applies from sub-sweeps 7 and 8.
    * - ``core_rst_n`` during a transfer
      - The transfer is dropped without a response. All ready and valid
        outputs fall at once.

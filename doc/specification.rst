@@ -212,7 +212,9 @@ it. The angle table is ``A[i] = round(65536 atan(2^-i) / (2 pi))``:
      - 0
 
 A bin is faded when its magnitude is below the fade floor (``FADE_FLOOR``,
-unsigned compare). A floor of 0 fades nothing.
+unsigned compare). A floor of 0 fades nothing. Up to revision 1 each bin is
+compared with the register's value in its own cycle. From revision 2 a
+sub-sweep is judged against one floor (see *Revision 2*).
 
 Reference store and phase difference
 ------------------------------------
@@ -665,8 +667,8 @@ outputs. Synthesis keeps both cells as placed instances, so the read logic
 cannot fold the value, and the layout flow keeps them and their nets from its
 tie repair.
 
-In RTL simulation the bit reads the value of the ``REVISION`` parameter, 0 in
-the base revision and 1 after the late change.
+In RTL simulation the bit reads the value of the ``REVISION`` parameter: 0 in
+the base revision, 1 after the late change and 2 in revision 2.
 
 The late change
 ---------------
@@ -712,3 +714,46 @@ buffers, and 4 delay cells and 8 buffers for the mask), 1 register and 19
 gates in the unwrap, and a rewired pin in the register file. The registers
 are spare flops of the base layout, which sit on the right clock branches and
 in the scan chains already.
+
+Revision 2
+----------
+
+Since revision 1 a faded bin keeps its reference and its unwrapped phase, so
+the fade decision changes stored state. Up to revision 1 a floor written
+during a sweep applies from the next compare, so the bins of one sub-sweep
+can be judged against two floors, and the packet builder cannot tell which.
+
+From revision 2 each phase unit copies ``FADE_FLOOR`` on the edge that brings
+bin 0 (arrival index 0) of a sub-sweep into its result register, and judges
+all 256 bins of that sub-sweep against the copy, as it already does with the
+sub-sweep's reference-valid bit. A write takes effect in the register on its
+response edge, the first ``axil_clk`` edge at which ``s_axil_bvalid`` is
+high. It applies from the first sub-sweep whose bin-0 edge comes after that
+edge. A write whose response edge is the bin-0 edge itself applies from the
+next sub-sweep of that engine, because the copy takes the value from before
+the edge.
+
+The engines' bin-0 edges alternate about 266 core cycles apart, so after one
+write the two engines change floors at different times, and one engine can
+take the new floor up to 256 steps after the other. For example, let engine
+0's sub-sweep 6 have its bin-0 edge at cycle 1000, engine 1's sub-sweep 5 at
+cycle 734 and sub-sweep 7 at cycle 1266, and let the floor change from 300
+to 500 with a response edge at cycle 999. Sub-sweeps 5 and earlier are
+judged against 300, and sub-sweeps 6, 7 and later against 500. With the
+response edge at cycle 1000 or 1001 instead, sub-sweep 6 is still judged
+against 300 and sub-sweep 7 against 500, and engine 0 takes 500 from
+sub-sweep 8.
+
+CONFIG reads revision 2 in bits 15:8.
+
+The change is written as ``eco/rev2/rtl.patch`` on a copy of revision 1's
+patched RTL and made on revision 1's routed layout by ``flow/rev2.tcl``, in
+the metal and via layers alone. Each phase unit gains a 16-bit copy register
+(``subsweep_floor``) with a hold multiplexer on each bit. Its load select is
+the CORDIC's last-stage valid with tag 0, the inputs of ``result_valid`` and
+``result_index``, so the register file's path ends at the copy's D input with
+a whole cycle and the compare starts from the copy. The copy has no reset,
+because the first valid bin after a reset is always a bin 0. The revision
+field moves bit 0's gate pin back to its tie-low cell and bit 1's to its
+tie-high cell.
+
