@@ -171,6 +171,48 @@ eco-units: $(ECO_DESIGN)
 eco-units-bad:
 	tests/units/phase_mask_bad.sh $(BUILD)/phase_mask_bad
 
+# Revision 2
+# Revision 2's patches in eco/rev2/ apply to a copy of revision 1's patched
+# sources, so that revision 1's copy and build stay as they are. The copy's
+# cases are written again by its own generator, at revision 2.
+REV2_SRC := $(BUILD)/rev2/src
+REV2_DESIGN := $(BUILD)/rev2/design.json
+REV2_INPUTS := $(ECO_DESIGN) $(wildcard eco/rev2/*.patch) scripts/eco_design.py
+
+.PHONY: rev2-sources rev2-synth rev2-equiv rev2-checks rev2-units
+
+rev2-sources: $(REV2_DESIGN)
+
+$(REV2_DESIGN): $(REV2_INPUTS)
+	rm -rf $(REV2_SRC)
+	mkdir -p $(REV2_SRC)
+	cp -r $(ECO_SRC)/. $(REV2_SRC)/
+	for patch in $(sort $(wildcard eco/rev2/*.patch)); do \
+	    patch -d $(REV2_SRC) -p1 --no-backup-if-mismatch --quiet <$$patch; \
+	done
+	cd $(REV2_SRC) && python3 tests/cases/gen_cases.py
+	python3 scripts/eco_design.py $(REV2_SRC)/design.json $(REV2_SRC) >$@
+
+REV2_RTL = $(addprefix $(REV2_SRC)/,$(RTL))
+REV2_SYNTH_DIR := $(BUILD)/rev2/synth
+
+rev2-synth: $(REV2_DESIGN)
+	$(MAKE) synth SYNTH_DIR=$(REV2_SYNTH_DIR) RTL="$(REV2_RTL)"
+
+rev2-equiv: rev2-synth
+	$(MAKE) equiv SYNTH_DIR=$(REV2_SYNTH_DIR) RTL="$(REV2_RTL)" EQUIV_DIR=rev2/equiv \
+	    EQUIV_NETLIST=$(rev2_results)/6_final.v EQUIV_SCAN=1
+
+rev2-checks: $(REV2_DESIGN)
+	$(MAKE) -k $(ECO_OWN_CHECKS) CHECK_RESULTS=$(rev2_results) CHECKS_RESULTS=$(rev2_results) \
+	    CHECKS_DIR=$(BUILD)/rev2/checks FLOORPLAN_DEFS=$(rev2_results)/6_final.def \
+	    FINAL_NETLIST=$(rev2_results)/6_final.v FOUR_STATE_RTL="$(REV2_RTL)" \
+	    FOUR_STATE_DESIGN=$(REV2_DESIGN) POWER_BENCH=$(REV2_SRC)/tb/meander_tb.sv
+
+rev2-units: $(REV2_DESIGN)
+	$(MAKE) -k -C $(REV2_SRC) -f $(CURDIR)/Makefile -I $(CURDIR) units \
+	    UNIT_DIR=$(abspath $(BUILD))/rev2/units
+
 # Unit testbenches
 UNIT_BENCHES := $(notdir $(basename $(wildcard tests/units/*_tb.sv)))
 UNIT_DIR := $(BUILD)/units
