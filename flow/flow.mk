@@ -166,3 +166,68 @@ $(eco_results)/6_final.gds: $(eco_results)/6_final.def
 	$(eco_make) do-gds
 
 eco-layout: $(eco_results)/6_final.gds
+
+# Revision 2
+# A metal-only edit of revision 1's routed database, as a flow variant of
+# its own. It keeps revision 1's fill, so the flow's fill stage is skipped
+# and the final report and GDS stages finish it.
+rev2_flow = $(FLOW_BUILD)/%s/ihp-sg13g2/meander/rev2
+rev2_results = $(CURDIR)/$(FLOW_BUILD)/results/ihp-sg13g2/meander/rev2
+rev2_make = $(flow_make) FLOW_VARIANT=rev2
+
+.PHONY: rev2-edit rev2-layout
+
+# Revision 1's base layers are on wafers, so the edit starts only from a
+# rebuilt revision 1 whose components and base GDS layers match the digest
+# taken from release 1.1's commit
+rev1_base_stamp = $(CURDIR)/$(FLOW_BUILD)/rev1_base.ok
+
+.PHONY: rev1-base-check rev1-base-check-bad rev2-masks rev2-masks-bad
+
+$(rev1_base_stamp): $(eco_results)/6_final.gds $(eco_results)/6_final.def flow/rev1_base.digest scripts/base_layers.py
+	rm -f $@
+	python3 scripts/base_layers.py check flow/rev1_base.digest $(eco_results)/6_final.gds $(eco_results)/6_final.def \
+	    | tee $(FLOW_BUILD)/rev1_base.log
+	touch $@
+
+rev1-base-check: $(rev1_base_stamp)
+
+# The check must fail on a revision 1 whose first filler cell moved by a site
+rev1-base-check-bad: $(eco_results)/6_final.gds $(eco_results)/6_final.def
+	python3 tests/cases/base_bad/move_filler.py $(eco_results)/6_final.def $(FLOW_BUILD)/rev1_base_bad.def
+	! python3 scripts/base_layers.py check flow/rev1_base.digest $(eco_results)/6_final.gds \
+	    $(FLOW_BUILD)/rev1_base_bad.def >$(FLOW_BUILD)/rev1_base_bad.log
+	grep -q '^BASE LAYERS FAIL' $(FLOW_BUILD)/rev1_base_bad.log
+
+# Mask list of revision 2 against revision 1, by GDS layer
+rev2-masks: $(rev2_results)/6_final.gds $(eco_results)/6_final.gds
+	python3 scripts/base_layers.py masks $(eco_results)/6_final.gds $(rev2_results)/6_final.gds \
+	    | tee $(rev2_results)/masks.tsv
+
+# The mask list must fail on a revision 2 with one more Activ box
+rev2-masks-bad: $(rev2_results)/6_final.gds $(eco_results)/6_final.gds
+	python3 tests/cases/masks_bad/add_shape.py $(rev2_results)/6_final.gds $(FLOW_BUILD)/rev2_masks_bad.gds
+	! python3 scripts/base_layers.py masks $(eco_results)/6_final.gds $(FLOW_BUILD)/rev2_masks_bad.gds \
+	    >$(FLOW_BUILD)/rev2_masks_bad.log
+	grep -q '^MASKS FAIL' $(FLOW_BUILD)/rev2_masks_bad.log
+
+$(rev2_results)/6_1_fill.odb: $(eco_results)/6_final.odb $(eco_results)/6_final.sdc flow/rev2.tcl $(rev1_base_stamp)
+	rm -rf $(foreach kind,results logs reports objects,$(subst %s,$(kind),$(rev2_flow)))
+	mkdir -p $(rev2_results)
+	cp $(eco_results)/6_final.odb $(rev2_results)/6_0_rev1.odb
+	cp $(eco_results)/6_final.sdc $(rev2_results)/6_0_rev1.sdc
+	cp $(eco_results)/6_final.sdc $(rev2_results)/5_route.sdc
+	cp $(eco_results)/6_final.sdc $(rev2_results)/6_1_fill.sdc
+	cp $(eco_results)/scan_chains.tsv $(rev2_results)/scan_chains.tsv
+	$(rev2_make) run RUN_SCRIPT=$(CURDIR)/flow/rev2.tcl RUN_LOG_NAME_STEM=6_0_rev2
+	test -f $@
+
+rev2-edit: $(rev2_results)/6_1_fill.odb
+
+$(rev2_results)/6_final.def: $(rev2_results)/6_1_fill.odb
+	$(rev2_make) do-6_final.sdc do-6_report
+
+$(rev2_results)/6_final.gds: $(rev2_results)/6_final.def
+	$(rev2_make) do-gds
+
+rev2-layout: $(rev2_results)/6_final.gds
