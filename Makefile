@@ -53,8 +53,8 @@ equiv: $(SYNTH_NETLIST)
 
 # Continuous integration
 # The base revision's function checks, flow, early and layout checks and
-# equivalence, then the late change's bench, edit, layout checks and
-# equivalence
+# equivalence, then the same for the late change and for revision 2, with
+# revision 1's base layers held to their digest and revision 2's mask list
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 
 # On the routed layout: unconstrained endpoints, constraints that match
@@ -74,28 +74,62 @@ ci:
 	signoff run signoff/meander_eco.toml --only design,bench --out $(BUILD)/signoff/ci_eco_function
 	signoff run signoff/meander_eco.toml --only $(CI_LAYOUT_CHECKS),frozen --out $(BUILD)/signoff/ci_eco_layout
 	$(MAKE) eco-equiv
+	$(MAKE) rev1-base-check rev1-base-check-bad rev2-units rev2-bench-bad rev2-layout rev2-synth
+	$(MAKE) rev2-masks rev2-masks-bad
+	signoff run signoff/meander_rev2.toml --only design,bench --out $(BUILD)/signoff/ci_rev2_function
+	signoff run signoff/meander_rev2.toml --only $(CI_LAYOUT_CHECKS),frozen --out $(BUILD)/signoff/ci_rev2_layout
+	$(MAKE) rev2-equiv
 
 # Sign-off
-# Rebuilds both revisions' layouts from the netlist, runs the whole sign-off
-# command on each, then the project's own checks on each layout.
+# Rebuilds the three revisions' layouts from the netlist, runs the whole
+# sign-off command on each, then the project's own checks on each layout.
 SIGNOFF_OWN_CHECKS ?= check-floorplan check-clock-tree scan-shift four-state four-state-netlist four-state-bench idle-power
 
-.PHONY: signoff signoff-run signoff-eco-run four-state-netlist
+.PHONY: signoff signoff-runs signoff-run signoff-eco-run signoff-rev2-run four-state-netlist
 
-# The two revisions are judged one after the other, each sign-off run on
-# every core, because the kit's extra DRC rules take most of the memory, and
-# every own check runs even when a sign-off run fails. SIGNOFF_FLAGS can add
-# --release or --record.
+# The three revisions are judged side by side on a third of the cores each,
+# because the kit's extra DRC decks keep single cores busy for an hour. Each
+# run starts SIGNOFF_STAGGER seconds after the one before, and only once
+# SIGNOFF_FREE_GB of memory is free, so that the memory peaks of their
+# layout and LVS checks do not meet. Memory in use is logged every 30
+# seconds, and every own check runs even when a sign-off run fails.
+# SIGNOFF_FLAGS can add --release or --record.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CORES ?= $(shell nproc)
+SIGNOFF_CORES ?= $(shell echo $$(( $$(nproc) / 3 )))
+SIGNOFF_STAGGER ?= 600
+SIGNOFF_FREE_GB ?= 24
+SIGNOFF_LOG := $(BUILD)/signoff/runs
 
 signoff:
 	$(MAKE) layout
 	$(MAKE) eco-layout eco-synth
+	$(MAKE) rev1-base-check rev2-layout rev2-synth rev2-masks
 	status=0; \
-	$(MAKE) signoff-run || status=1; \
-	$(MAKE) signoff-eco-run || status=1; \
-	$(MAKE) -k $(SIGNOFF_OWN_CHECKS) eco-checks || status=1; \
+	$(MAKE) signoff-runs || status=1; \
+	$(MAKE) -k $(SIGNOFF_OWN_CHECKS) eco-checks rev2-checks || status=1; \
+	exit $$status
+
+signoff-runs:
+	mkdir -p $(SIGNOFF_LOG)
+	while true; do echo "$$(date +%T) $$(free -m | awk '/^Mem/ {print $$3}')"; sleep 30; done \
+	    >$(SIGNOFF_LOG)/memory.log & \
+	logger=$$!; \
+	started=$$(date +%s); \
+	pids=""; \
+	for run in signoff-run signoff-eco-run signoff-rev2-run; do \
+	    if [ -n "$$pids" ]; then \
+	        sleep $(SIGNOFF_STAGGER); \
+	        while [ $$(free -g | awk '/^Mem/ {print $$7}') -lt $(SIGNOFF_FREE_GB) ]; do sleep 30; done; \
+	    fi; \
+	    $(MAKE) $$run >$(SIGNOFF_LOG)/$$run.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	kill $$logger; \
+	tail -n 3 $(SIGNOFF_LOG)/signoff-run.log $(SIGNOFF_LOG)/signoff-eco-run.log $(SIGNOFF_LOG)/signoff-rev2-run.log; \
+	echo "sign-off runs: $$(( ($$(date +%s) - started) / 60 )) min, peak memory in use \
+	    $$(sort -k2 -n $(SIGNOFF_LOG)/memory.log | tail -n 1 | cut -d' ' -f2) MB"; \
 	exit $$status
 
 signoff-run:
@@ -103,6 +137,9 @@ signoff-run:
 
 signoff-eco-run:
 	signoff run signoff/meander_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+signoff-rev2-run:
+	signoff run signoff/meander_rev2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 four-state-netlist:
 	$(MAKE) four-state NETLIST=$(FINAL_NETLIST)
@@ -179,7 +216,7 @@ REV2_SRC := $(BUILD)/rev2/src
 REV2_DESIGN := $(BUILD)/rev2/design.json
 REV2_INPUTS := $(ECO_DESIGN) $(wildcard eco/rev2/*.patch) scripts/eco_design.py
 
-.PHONY: rev2-sources rev2-synth rev2-equiv rev2-checks rev2-units
+.PHONY: rev2-sources rev2-synth rev2-equiv rev2-checks rev2-units rev2-bench-bad
 
 rev2-sources: $(REV2_DESIGN)
 
@@ -212,6 +249,14 @@ rev2-checks: $(REV2_DESIGN)
 rev2-units: $(REV2_DESIGN)
 	$(MAKE) -k -C $(REV2_SRC) -f $(CURDIR)/Makefile -I $(CURDIR) units \
 	    UNIT_DIR=$(abspath $(BUILD))/rev2/units
+
+# Revision 2's late_change run must fail on revision 1's RTL, whose compare
+# takes a floor written in mid-sub-sweep at once
+rev2-bench-bad: $(REV2_DESIGN)
+	! $(MAKE) --no-print-directory four-state-bench BENCH_DIR=$(BUILD)/rev2/bench_bad \
+	    FOUR_STATE_RTL="$(ECO_RTL)" FOUR_STATE_BENCH=$(REV2_SRC)/tb/meander_tb.sv \
+	    FOUR_STATE_DESIGN=$(REV2_DESIGN) bench_runs=late_change
+	grep -q 'copied at its bin-0 edge' $(BUILD)/rev2/bench_bad/late_change.log
 
 # Unit testbenches
 UNIT_BENCHES := $(notdir $(basename $(wildcard tests/units/*_tb.sv)))

@@ -37,33 +37,28 @@ def layer_hashes(gds):
     """Hash of each layer, built cell by cell so that every placement counts once."""
     layout = db.Layout()
     layout.read(str(gds))
-    top = layout.top_cell()
-    hashes = {}
-    for index in layout.layer_indexes():
-        info = layout.get_info(index)
-        memo = {}
-
-        def cell_hash(cell_index):
-            if cell_index in memo:
-                return memo[cell_index]
-            cell = layout.cell(cell_index)
+    layers = {index: layout.get_info(index) for index in layout.layer_indexes()}
+    cell_hashes = {}
+    for cell in layout.each_cell_bottom_up():
+        cell = layout.cell(cell)
+        instances = [(instance.cell_index,
+                      f"{instance.cplx_trans} {instance.na} {instance.nb} {instance.a} {instance.b}")
+                     for instance in cell.each_inst()]
+        hashes = {}
+        for index in layers:
             items = []
             for shape in cell.shapes(index).each():
                 items.append("s " + str(shape.polygon if shape.is_box() or shape.is_polygon() or shape.is_path()
                                         else shape.text))
-            for instance in cell.each_inst():
-                child = cell_hash(instance.cell_index)
-                if child is not None:
-                    items.append(f"i {child} {instance.cplx_trans} {instance.na} {instance.nb} {instance.a} {instance.b}")
-            if not items:
-                memo[cell_index] = None
-                return None
-            digest = hashlib.sha256("\n".join(sorted(items)).encode()).hexdigest()
-            memo[cell_index] = digest
-            return digest
-
-        hashes[(info.layer, info.datatype)] = cell_hash(top.cell_index()) or "empty"
-    return hashes
+            for child, placement in instances:
+                child_hash = cell_hashes[child].get(index)
+                if child_hash is not None:
+                    items.append(f"i {child_hash} {placement}")
+            if items:
+                hashes[index] = hashlib.sha256("\n".join(sorted(items)).encode()).hexdigest()
+        cell_hashes[cell.cell_index()] = hashes
+    top = cell_hashes[layout.top_cell().cell_index()]
+    return {(info.layer, info.datatype): top.get(index, "empty") for index, info in layers.items()}
 
 
 def component_hash(def_path):
