@@ -392,6 +392,106 @@ cluster otherwise, so that the grid stays free for later fixes.
      - 16 MUX2 (strong), 1 AND2, 2 BUF4, 1 flop on ``unwrap_clk``
      - 16 + 4 MUX2, 4 AND2, 2 BUF4, 4 + 8 flops
 
+Spares for revision 2
+~~~~~~~~~~~~~~~~~~~~~
+
+Revision 2 needs, in each phase unit, 16 flops that tick on every edge of the
+unit's ``datapath_clk``, 16 MUX2, a decode of the CORDIC's last-stage valid
+and tag, and select buffers. Before the edit was written the free spares of
+revision 1's routed layout were counted by query (``scripts/spare_count.tcl``
+on the DEF), by clock branch and by distance from each compare, taken as the
+place of the unit's ``out_faded`` register. The two compares lie 136 um
+apart, east of the spine, so the gate counts of the two units overlap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Free spares, revision 1
+     - Within 400 um
+     - 400 to 800 um
+     - Farther
+   * - Flops on engine 0's ``datapath_clk``
+     - 2
+     - 17
+     - 0
+   * - Flops on engine 1's ``datapath_clk``
+     - 4
+     - 9
+     - 0
+   * - Flops on either engine's ``engine_clk``
+     - 0
+     - 0
+     - 0
+   * - MUX2 near engine 0's compare
+     - 6
+     - 30
+     - 74
+   * - MUX2 near engine 1's compare
+     - 8
+     - 25
+     - 77
+
+No spare flop sits on ``engine_clk``, because that branch itself clocks only
+the entry registers, and each grid flop took the branch that most flops
+around it use. Engine 1's branch thus held 13 free flops in all, three short
+of 16. ``flow/rev2.tcl`` takes the 16 nearest flops of the branch where they
+exist, and otherwise the nearest grid flops of another branch outside the
+phase units, whose clock pin it moves onto the nearest leaf of the branch
+with fewer than eight sinks. That is a change of metal alone, listed under
+the frozen check's exceptions. The copies lie 350 to 770 um from their
+compare. Multiplexers and gates were never short.
+
+The edit uses 130 spares: 32 flops, 32 MUX2, 30 inverters (the compares take
+most bits inverted), 10 NOR2, 4 NAND2, 2 AND2 and 20 BUF2 (four select
+buffers and one for each register file bit, which now reaches both engines'
+multiplexers). Free spares by region, thirds of the core's width and halves
+of its height, before and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Flops before
+     - Flops after
+     - Gates before
+     - Gates after
+   * - North, west
+     - 16
+     - 16
+     - 117
+     - 117
+   * - North, middle
+     - 20
+     - 19
+     - 130
+     - 119
+   * - North, east
+     - 26
+     - 11
+     - 141
+     - 90
+   * - South, west
+     - 16
+     - 16
+     - 104
+     - 104
+   * - South, middle
+     - 20
+     - 20
+     - 130
+     - 130
+   * - South, east
+     - 17
+     - 1
+     - 127
+     - 91
+
+After revision 2 the phase units have no free flop on their ``datapath_clk``
+within 800 um except three of engine 0's, and the east half of the core keeps
+12 flops and 181 gates for a later fix. The register file's region and the
+unwrap channel hold no cluster, 564 um from the nearest, which is a limit of
+the base layers that no metal fix can lift.
+
 Revision ties
 ~~~~~~~~~~~~~
 

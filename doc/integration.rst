@@ -342,19 +342,30 @@ its density was not checked on the block alone.
 Revisions
 ---------
 
-Two revisions are delivered. The base revision only flags faded bins. In the
-revision after the late change, a faded bin with a reference also keeps its
-old reference phase in the packed write-back and enters the unwrap with zero
-difference, so that its unwrapped phase holds (see the specification, "The
-late change"). At the ports and registers the two revisions differ only in
-that fade rule and in the revision field of ``CONFIG`` (bits 15:8), which reads
-0 in the base revision and 1 after the late change. Ports, pins, clocks, port
-budgets and latency are the same.
+Three revisions are delivered. The base revision only flags faded bins. In
+revision 1, after the late change, a faded bin with a reference also keeps
+its old reference phase in the packed write-back and enters the unwrap with
+zero difference, so that its unwrapped phase holds (see the specification,
+"The late change"). Revision 2 judges each sub-sweep against the fade floor
+that its phase unit copied on the sub-sweep's bin-0 edge, so that a floor
+written during a sweep no longer splits a sub-sweep (see the specification,
+"Revision 2", and the interface description for the write's timing). At the
+ports and registers the revisions differ only in those fade rules and in the
+revision field of ``CONFIG`` (bits 15:8), which reads 0, 1 or 2. Ports, pins,
+clocks, port budgets and latency are the same.
 
-The late change is an edit of the routed base layout, so each revision has its
-own GDS, netlist, parasitics, timing models and SDC, and their reference
-registers for the port delays can differ. The views of one revision must not
-be mixed with those of the other.
+Revision 1 is an edit of the routed base layout, and revision 2 an edit of
+revision 1's routed layout in the metal and via layers alone, so each revision
+has its own GDS, netlist, parasitics, timing models and SDC, and their
+reference registers for the port delays can differ. The views of one revision
+must not be mixed with those of another.
+
+Revision 2 keeps every cell of revision 1 where it is, fill included, and
+``meander_masks.tsv`` in its views lists each GDS layer as changed or
+unchanged against revision 1. Only metal and via layers change, so wafers
+with revision 1's base layers take revision 2's metal masks. The build
+checks revision 1's base layers against a digest taken from release 1.1
+before it makes revision 2.
 
 Fixes in metal
 --------------
@@ -374,7 +385,8 @@ layers alone, once the chip's base layers are released.
   a tie-low cell placed side by side beside the gate that reads it
   (``u_registers.g_revision[N].u_bit.u_high`` and ``u_low``). A new revision
   moves that gate's pin from one cell to the other. Release 1.1's late change
-  sets revision 1 this way.
+  sets revision 1 this way, and release 1.2's revision 2 moves bit 0 back
+  and bit 1 over.
 
 A fix in metal keeps every cell in its place, so the abstract and the pins
 stay valid, and the netlist, parasitics, GDS and timing models are delivered

@@ -387,3 +387,57 @@ revision 1 rule (a faded bin with a reference takes a zero step). It checks
 unwrap with 281 errors, 187 of them faded bins with a reference and 94 later
 words of the same bins. The other unit testbenches run unchanged in the copy
 and pass.
+
+Revision 2 testbench
+--------------------
+
+``eco/rev2/tb.patch`` turns the copy of revision 1's bench, generator and
+model into revision 2's (``build/rev2/src/``). The bench expects ``CONFIG``
+to read revision 2, and ``late_change`` gains three sweeps, each after a
+disable and enable of the engines, so that no bin has a reference and the
+other fields of a word do not depend on its faded flag. In each of them the
+host writes ``FADE_FLOOR`` once for every sub-sweep from the second on,
+alternating between the sweep's 40th and 60th percentile magnitudes. The
+bench finds each sub-sweep's bin-0 edge from its bin-0 word, which the
+interface description places 12 (engine 0) or 13 (engine 1) core cycles
+after it, expects the next edge 266 cycles later, and aims the write's
+response edge one cycle before, on, one or two cycles after, or about 128
+cycles after that edge, in turn for each engine. Every faded flag of these
+sweeps is then checked against the floor of the last write whose response
+edge, as measured at the ports, came before its sub-sweep's bin-0 edge, with
+the magnitudes from the model (``magnitudes.hex``). The run fails unless each
+engine has at least one write one cycle before, on, one cycle after and in
+mid-sub-sweep after its bin-0 edge. The bench has twelve runs, the most that
+sign-off takes, so the check joins ``late_change`` rather than forming a run
+of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - RTL, ``late_change`` four-state with assertions
+     - Result
+   * - revision 2
+     - pass: 38,400 words of 150 sub-sweeps, 11,520 faded flags checked
+       against their sub-sweep's floor; of 42 writes, 9 landed one cycle
+       before the bin-0 edge they were aimed at, 8 two to five cycles
+       before, 7 on it, 8 one cycle after, 2 two cycles after and 8 126 to
+       128 cycles after, each engine in every class that the run requires
+   * - revision 1 (``make rev2-bench-bad``)
+     - fail: the first timed sub-sweep is judged against two floors, since
+       the write aimed at the next sub-sweep lands in its second half; the
+       bench stops after eight such flags
+
+The phase unit's bench at revision 2 (``eco/rev2/units.patch``) changes the
+floor in four sweeps at -1, 0, +1 and +100 cycles from the edge that takes
+sub-sweep 7's bin 0 into the result register, 16 edges after its entry
+register, and expects sub-sweep 7 to take the new floor only at -1 and
+sub-sweep 14 to take it in every case. It passes on revision 2 with 6,144
+bins, and fails on revision 1's phase unit, whose faded flags in sub-sweep 7
+follow the floor of their own cycle.
+
+The sign-off function checks of ``meander-rev2`` (design, bench, gatesim on
+the synthesized and routed netlists, mutants, coverage, rtl, structure and
+crossings) passed in 12 minutes on the layout of commit 986544b. The mutant
+check left the same five survivors as revision 1, listed in the testbench
+notes.

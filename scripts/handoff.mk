@@ -1,7 +1,7 @@
 # Hand-off views of the routed block
 # Every revision gets its own folder, made from its own routed layout only. A
 # revision without one fails the target.
-HANDOFF_REVISIONS ?= base eco
+HANDOFF_REVISIONS ?= base eco rev2
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_THREADS ?= 2
 HANDOFF_TOLERANCE ?= 0.005
@@ -91,4 +91,5 @@ $(addprefix handoff-,$(HANDOFF_REVISIONS)): handoff-%:
 	        >$(HANDOFF_DIR)/$*/work/ports_view_$(corner).log 2>&1;)
 	tclsh scripts/handoff_compare.tcl $(HANDOFF_VIEW_TOLERANCE) $(HANDOFF_VIEW_BOUND) \
 	    $(HANDOFF_DIR)/$*/work $(HANDOFF_DIR)/$*/meander_view_check.txt slow typ fast
+	$(if $(filter rev2,$*),$(MAKE) rev2-masks && cp $(call handoff_results,rev2)/masks.tsv $(HANDOFF_DIR)/rev2/meander_masks.tsv)
 	ls -l $(HANDOFF_DIR)/$*
