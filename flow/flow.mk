@@ -47,7 +47,7 @@ FINAL_NETLIST ?= $(flow_results)/6_final.v
 EARLY_INPUT ?= $(flow_results)/3_place.def
 
 .PHONY: floorplan place cts route final gds layout check-floorplan check-floorplan-bad \
-    check-clock-tree check-clock-tree-bad floorplan-image layout-image
+    check-clock-tree check-clock-tree-bad floorplan-image layout-image rev2-image
 
 floorplan: $(flow_results)/1_2_yosys.v
 	$(flow_make) floorplan
@@ -231,3 +231,10 @@ $(rev2_results)/6_final.gds: $(rev2_results)/6_final.def
 	$(rev2_make) do-gds
 
 rev2-layout: $(rev2_results)/6_final.gds
+
+# Revision 2's edit: the spares that it used in purple over the others
+rev2-image: $(rev2_results)/6_final.def
+	DEF_FILE=$< SVG_FILE=$(FLOW_BUILD)/meander_rev2.svg LEF_FILES="$(flow_lefs)" \
+	    USED_FILE=$(FLOW_BUILD)/reports/ihp-sg13g2/meander/rev2/rev2_edit.tsv \
+	    $(OPENROAD) -no_init -exit scripts/floorplan_svg.tcl
+	convert $(FLOW_BUILD)/meander_rev2.svg -resize 900x -colors 64 runs/rev2_edit.png

@@ -57,12 +57,35 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Spares are drawn 6 um larger, so that a cluster shows at this scale
+# Spares are drawn 6 um larger, so that a cluster shows at this scale. With
+# USED_FILE, an edit's record, the spares that it used are drawn in purple
+# and 12 um larger, over the others.
+set used {}
+if {[info exists ::env(USED_FILE)]} {
+    set record [open $::env(USED_FILE)]
+    while {[gets $record line] >= 0} {
+        set fields [split $line "\t"]
+        if {[lindex $fields 0] eq "spare"} {
+            lappend used [lindex $fields 1]
+        }
+    }
+    close $record
+}
 set grow [expr {6 * $dbu}]
+set used_spares {}
 foreach inst $spares {
+    if {[lsearch -exact $used [string map {\\ ""} [$inst getName]]] >= 0} {
+        lappend used_spares $inst
+        continue
+    }
     lassign [box_of $inst] x0 y0 x1 y1
     set colour [expr {[string match spare_grid_* [$inst getName]] ? "#d62728" : "#ff7f0e"}]
     rect $file [list [expr {$x0 - $grow}] [expr {$y0 - $grow}] [expr {$x1 + $grow}] [expr {$y1 + $grow}]] $colour
+}
+set used_grow [expr {12 * $dbu}]
+foreach inst $used_spares {
+    lassign [box_of $inst] x0 y0 x1 y1
+    rect $file [list [expr {$x0 - $used_grow}] [expr {$y0 - $used_grow}] [expr {$x1 + $used_grow}] [expr {$y1 + $used_grow}]] "#7b2cbf"
 }
 foreach inst $ties {
     lassign [box_of $inst] x0 y0 x1 y1
@@ -70,4 +93,4 @@ foreach inst $ties {
 }
 puts $file "</svg>"
 close $file
-puts "Wrote $::env(SVG_FILE): [llength $spares] spare cells, [llength $ties] revision ties"
+puts "Wrote $::env(SVG_FILE): [llength $spares] spare cells, [llength $used_spares] of them used, [llength $ties] revision ties"
