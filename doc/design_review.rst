@@ -443,7 +443,7 @@ before any edit was written. DR-35 to DR-38 are that review's findings.
        revision 1's patched sources in ``build/rev2/``, with their own design
        description, synthesis and results.
      - CI's revision 1 targets, unchanged, and ``meander-rev2``'s
-       equivalence and sign-off (R17).
+       equivalence and sign-off (R18).
    * - DR-38
      - Revision 2 starts from revision 1 as the same ``make`` call rebuilds
        it, so a commit that moves one base cell, or a tool update, would

@@ -187,6 +187,18 @@ decided something is listed beside its row.
      - 1.458
      - :doc:`r16_release`
 
+   * - R17
+     - 986544b
+     - revision 2's edit, four tries, judged by sign-off's frozen, slack,
+       electrical and equiv checks
+     - +0.332 revision 2
+     - 0
+     - +0.035 (fast)
+     - 0
+     - 0
+     - 1.458
+     - :doc:`r17_rev2_edit`
+
 ``signoff.csv`` holds the figures that sign-off recorded in R15.
 ``floorplan.png`` shows the placed base layout of R15 with its spare cells
 and ``layout.png`` the routed base layout of R15.
