@@ -236,9 +236,15 @@ REV2_SYNTH_DIR := $(BUILD)/rev2/synth
 rev2-synth: $(REV2_DESIGN)
 	$(MAKE) synth SYNTH_DIR=$(REV2_SYNTH_DIR) RTL="$(REV2_RTL)"
 
+# The edit keeps the spares' names, and the checker finds no partner for a
+# register of another name in its time budget, so the proof runs on a copy
+# of the netlist in which each copy flop has its RTL register's name, taken
+# from the edit's record.
 rev2-equiv: rev2-synth
+	python3 scripts/copy_names.py $(FLOW_BUILD)/reports/ihp-sg13g2/meander/rev2/rev2_edit.tsv \
+	    $(rev2_results)/6_final.v $(BUILD)/rev2/equiv_netlist.v
 	$(MAKE) equiv SYNTH_DIR=$(REV2_SYNTH_DIR) RTL="$(REV2_RTL)" EQUIV_DIR=rev2/equiv \
-	    EQUIV_NETLIST=$(rev2_results)/6_final.v EQUIV_SCAN=1
+	    EQUIV_NETLIST=$(BUILD)/rev2/equiv_netlist.v EQUIV_SCAN=1
 
 rev2-checks: $(REV2_DESIGN)
 	$(MAKE) -k $(ECO_OWN_CHECKS) CHECK_RESULTS=$(rev2_results) CHECKS_RESULTS=$(rev2_results) \

@@ -9,6 +9,7 @@ set dbu [$block getDbUnitsPerMicron]
 set ::touched {}
 set ::used {}
 set ::moved_clocks {}
+set ::copy_registers {}
 set ::max_loads 8
 
 # Helpers
@@ -439,6 +440,7 @@ foreach unit {u_engine0.u_phase g_engine1.u_engine1.u_phase} datapath_gate $phas
         set next [gate sg13g2_mux2_1 [dict create A0 $copy A1 $root S [lindex $selects [expr {$bit / 8}]]] $flop_x $flop_y]
         move_pin [$flop findITerm D] $next
         dict lappend floor_loads $bit [[driver_of $next] findITerm A1]
+        lappend ::copy_registers [plain [$flop getName]] [format {%s.subsweep_floor[%d]} $unit $bit]
         utl::info FLW 68 "$unit copy bit $bit: [plain [$flop getName]], [microns [distance $flop $compare_x $compare_y]] um from the compare,\
             [llength $true_pins] pins moved to it and [llength $inverted_pins] to its inverter."
     }
@@ -539,9 +541,14 @@ foreach inst $::used {
     lassign [$inst getLocation] x y
     set name [plain [$inst getName]]
     set detail ""
+    foreach {flop register} $::copy_registers {
+        if {$flop eq $name} {
+            set detail "copy of $register"
+        }
+    }
     foreach {flop leaf} $::moved_clocks {
         if {$flop eq $name} {
-            set detail "clock pin moved to $leaf"
+            append detail ", clock pin moved to $leaf"
         }
     }
     puts $record [format "spare\t%s\t%s\t%.2f\t%.2f\t%s" $name [[$inst getMaster] getName] \
