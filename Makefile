@@ -240,7 +240,7 @@ rev2-synth: $(REV2_DESIGN)
 # register of another name in its time budget, so the proof runs on a copy
 # of the netlist in which each copy flop has its RTL register's name, taken
 # from the edit's record.
-rev2-equiv: rev2-synth
+rev2-equiv: rev2-synth $(rev2_results)/6_final.def
 	python3 scripts/copy_names.py $(FLOW_BUILD)/reports/ihp-sg13g2/meander/rev2/rev2_edit.tsv \
 	    $(rev2_results)/6_final.v $(BUILD)/rev2/equiv_netlist.v
 	$(MAKE) equiv SYNTH_DIR=$(REV2_SYNTH_DIR) RTL="$(REV2_RTL)" EQUIV_DIR=rev2/equiv \
