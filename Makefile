@@ -61,20 +61,44 @@ CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 # nothing, macros, supplies, unrouted nets, router violations and slack
 CI_LAYOUT_CHECKS ?= slack,constrained,sdc,exceptions,macros,grid,routing
 
+# The checks that read only the sources run beside the layouts, on half of
+# the cores. Both halves run to their end, and either one failing fails CI.
+CI_FUNCTION_CORES ?= $(shell echo $$(( ($$(nproc) + 1) / 2 )))
+CI_LOG := $(BUILD)/ci
+
+.PHONY: ci ci-function ci-layouts
+
 ci:
+	$(MAKE) eco-sources rev2-sources
+	mkdir -p $(CI_LOG)
+	started=$$(date +%s); \
+	$(MAKE) ci-function >$(CI_LOG)/function.log 2>&1 & \
+	function=$$!; \
+	status=0; \
+	$(MAKE) ci-layouts || status=1; \
+	wait $$function || { status=1; echo "CI: the function half failed" >&2; }; \
+	echo "CI: function half, log $(CI_LOG)/function.log:"; \
+	cat $(CI_LOG)/function.log; \
+	echo "CI: $$(( ($$(date +%s) - started) / 60 )) min"; \
+	exit $$status
+
+ci-function:
 	python3 model/test_model.py
 	$(MAKE) four-state four-state-bench
-	signoff run signoff/meander.toml --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci_function
+	signoff run signoff/meander.toml -j $(CI_FUNCTION_CORES) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci_function
+	$(MAKE) eco-units eco-units-bad rev2-units rev2-bench-bad
+
+ci-layouts:
 	$(MAKE) synth
 	$(if $(FLOW_CI_TARGET),$(MAKE) $(FLOW_CI_TARGET))
 	signoff run signoff/meander.toml --early $(EARLY_INPUT) --out $(BUILD)/signoff/ci_early
 	$(if $(FLOW_CI_TARGET),signoff run signoff/meander.toml --only $(CI_LAYOUT_CHECKS) --out $(BUILD)/signoff/ci_layout)
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_NETLIST) EQUIV_SCAN=$(if $(filter $(SYNTH_NETLIST),$(FINAL_NETLIST)),0,1)
-	$(MAKE) eco-units eco-units-bad eco-layout eco-synth
+	$(MAKE) eco-layout eco-synth
 	signoff run signoff/meander_eco.toml --only design,bench --out $(BUILD)/signoff/ci_eco_function
 	signoff run signoff/meander_eco.toml --only $(CI_LAYOUT_CHECKS),frozen --out $(BUILD)/signoff/ci_eco_layout
 	$(MAKE) eco-equiv
-	$(MAKE) rev1-base-check rev1-base-check-bad rev2-units rev2-bench-bad rev2-layout rev2-synth
+	$(MAKE) rev1-base-check rev1-base-check-bad rev2-layout rev2-synth
 	$(MAKE) rev2-masks rev2-masks-bad
 	signoff run signoff/meander_rev2.toml --only design,bench --out $(BUILD)/signoff/ci_rev2_function
 	signoff run signoff/meander_rev2.toml --only $(CI_LAYOUT_CHECKS),frozen --out $(BUILD)/signoff/ci_rev2_layout
