@@ -238,3 +238,15 @@ rev2-image: $(rev2_results)/6_final.def
 	    USED_FILE=$(FLOW_BUILD)/reports/ihp-sg13g2/meander/rev2/rev2_edit.tsv \
 	    $(OPENROAD) -no_init -exit scripts/floorplan_svg.tcl
 	convert $(FLOW_BUILD)/meander_rev2.svg -resize 900x -colors 64 runs/rev2_edit.png
+
+# Free spares of revision 1's layout, by phase unit, clock branch and distance
+# (the count of doc/floorplan.rst), then those of revision 2's layout with
+# each copy flop that its edit record names
+.PHONY: rev2-spares
+rev2-spares: $(eco_results)/6_final.def $(rev2_results)/6_final.def
+	DEF_FILE=$(eco_results)/6_final.def LEF_FILES="$(flow_lefs)" \
+	    $(OPENROAD_EXE) -no_init -exit scripts/spare_count.tcl >$(FLOW_BUILD)/rev1_spares.txt
+	DEF_FILE=$(rev2_results)/6_final.def LEF_FILES="$(flow_lefs)" \
+	    EDIT_RECORD=$(FLOW_BUILD)/reports/ihp-sg13g2/meander/rev2/rev2_edit.tsv \
+	    $(OPENROAD_EXE) -no_init -exit scripts/spare_count.tcl >$(FLOW_BUILD)/rev2_spares.txt
+	cat $(FLOW_BUILD)/rev1_spares.txt $(FLOW_BUILD)/rev2_spares.txt

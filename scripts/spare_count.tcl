@@ -180,3 +180,44 @@ foreach half {north south} {
         puts $row
     }
 }
+
+# Copy flops of an edit, as its record names them ("copy of REGISTER"), with
+# their clock branch and their distance from their own unit's compare
+if {[info exists ::env(EDIT_RECORD)]} {
+    set record [open $::env(EDIT_RECORD)]
+    set copies 0
+    puts ""
+    puts "copy flops of $::env(EDIT_RECORD):"
+    foreach line [split [read $record] "\n"] {
+        set fields [split $line "\t"]
+        if {[lindex $fields 0] ne "spare" || ![regexp {^copy of ((.*u_phase)\.[^,]*)} [lindex $fields 5] -> register unit]} {
+            continue
+        }
+        set inst [$block findInst [lindex $fields 1]]
+        if {$inst eq "NULL" || ![dict exists $units $unit]} {
+            puts "FAIL [lindex $fields 1]: no such cell, or no compare for $unit"
+            exit 1
+        }
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+            puts "FAIL [lindex $fields 1]: no clock net"
+            exit 1
+        }
+        set net [$clock getNet]
+        set gate [gate_of $net]
+        set branch [expr {[string match "$unit.u_datapath_gate*" $gate] ? "datapath_clk" : "other ($gate)"}]
+        if {[string match "*clock pin moved*" [lindex $fields 5]]} {
+            append branch " (pin moved)"
+        }
+        lassign [centre $inst] x y
+        lassign [centre [dict get $units $unit]] compare_x compare_y
+        set distance [expr {(abs($x - $compare_x) + abs($y - $compare_y)) / double($dbu)}]
+        puts [format "  %-40s %-46s %-25s %-52s %4.0f um" [lindex $fields 1] $register $branch [plain [$net getName]] $distance]
+        incr copies
+    }
+    close $record
+    if {$copies == 0} {
+        puts "FAIL no copy flop in $::env(EDIT_RECORD)"
+        exit 1
+    }
+}
