@@ -93,3 +93,23 @@ $(addprefix handoff-,$(HANDOFF_REVISIONS)): handoff-%:
 	    $(HANDOFF_DIR)/$*/work $(HANDOFF_DIR)/$*/meander_view_check.txt slow typ fast
 	$(if $(filter rev2,$*),$(MAKE) rev2-masks && cp $(call handoff_results,rev2)/masks.tsv $(HANDOFF_DIR)/rev2/meander_masks.tsv)
 	ls -l $(HANDOFF_DIR)/$*
+
+# Revision 2's copy flops: the worst setup paths at the slow corner and hold
+# paths at the fast one, into and out of every copy that the edit's record
+# names, one corner a session, on the block's functional constraints and the
+# routed layout's own extraction
+.PHONY: rev2-copy-paths
+rev2-copy-paths: handoff_copy_record = $(CURDIR)/$(FLOW_BUILD)/reports/ihp-sg13g2/meander/rev2/rev2_edit.tsv
+rev2-copy-paths: export LIB_FILES_slow = $(call handoff_libs,slow_1p08V_125C,slow_1p08V_125C)
+rev2-copy-paths: export LIB_FILES_fast = $(call handoff_libs,fast_1p32V_m40C,fast_1p32V_m55C)
+rev2-copy-paths: export LEF_FILES = $(flow_lefs)
+rev2-copy-paths:
+	test -f $(handoff_copy_record)
+	mkdir -p $(HANDOFF_DIR)/copy_paths/work
+	$(foreach corner,slow fast, \
+	    REVISION=rev2 CORNERS=$(corner) MODE=func SDC_FILE=$(handoff_sdc_func) COPY_RECORD=$(handoff_copy_record) \
+	    DEF_FILE=$(call handoff_results,rev2)/6_final.def SPEF_FILE=$(call handoff_results,rev2)/6_final.spef \
+	    WORK_DIR=$(HANDOFF_DIR)/copy_paths/work FREE_TEST_PINS=0 \
+	    $(OPENROAD_EXE) -no_init -threads $(HANDOFF_THREADS) -exit scripts/handoff_views.tcl \
+	        >$(HANDOFF_DIR)/copy_paths/$(corner).log 2>&1 || { tail -n 5 $(HANDOFF_DIR)/copy_paths/$(corner).log; exit 1; };)
+	sed -n '/^copy flops/,$$p' $(HANDOFF_DIR)/copy_paths/slow.log $(HANDOFF_DIR)/copy_paths/fast.log

@@ -56,6 +56,37 @@ if {[info exists ::env(SLACK_FILE)]} {
     close $report
 }
 
+# Paths of an edit's copy flops
+# The worst setup and hold paths into each copy flop's D input and out of its
+# Q output, at the session's one corner, for the copies that the edit's
+# record names ("copy of REGISTER").
+if {[info exists ::env(COPY_RECORD)]} {
+    set record [open $::env(COPY_RECORD)]
+    set d_pins {}
+    set q_pins {}
+    foreach line [split [read $record] "\n"] {
+        set fields [split $line "\t"]
+        if {[lindex $fields 0] eq "spare" && [string match "copy of *" [lindex $fields 5]]} {
+            lappend d_pins [get_pins [lindex $fields 1]/D]
+            lappend q_pins [get_pins [lindex $fields 1]/Q]
+        }
+    }
+    close $record
+    if {[llength $d_pins] == 0} {
+        error "no copy flop in $::env(COPY_RECORD)"
+    }
+    set corner [lindex $corners 0]
+    puts "copy flops: [llength $d_pins], corner $corner"
+    foreach {delay check} {max setup min hold} {
+        foreach {side pins} [list into $d_pins out_of $q_pins] {
+            puts "== $check, $side the copy flops, corner $corner"
+            set option [expr {$side eq "into" ? "-to" : "-from"}]
+            report_checks -path_delay $delay $option $pins -corner $corner -group_path_count 3 \
+                -endpoint_path_count 1 -format end -digits 4
+        }
+    }
+}
+
 # Port slack of the flat layout
 # The hand-off SDC times an output against an inner register, whose clock
 # path shares the tree with the launching register, so the flat slack gets a
