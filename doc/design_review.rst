@@ -420,7 +420,7 @@ before any edit was written. DR-35 to DR-38 are that review's findings.
        brings bin 0 into the result register, its select decoded from the
        CORDIC's last-stage valid and tag, so the register file's path ends
        at the copy's D input with a whole cycle.
-     - Revision 2's setup slack and its worst paths (R17); the
+     - Revision 2's setup slack and its worst paths (R17, R18); the
        ``late_change`` run at revision 2, which writes the floor at every
        bin-0 edge.
    * - DR-36
@@ -433,7 +433,7 @@ before any edit was written. DR-35 to DR-38 are that review's findings.
        their clock pin onto a leaf of it, a change of metal alone listed
        under the frozen check's exceptions. No multiplexer was short.
      - The count before and after the edit in the floorplan notes, and the
-       edit's slack (R17).
+       edit's slack (R17, R18).
    * - DR-37
      - A revision 2 patch among ``eco/*.patch`` either fails on the base RTL
        and stops every revision 1 target, or turns revision 1's copy into

@@ -71,8 +71,8 @@ whose arrival lies nearest the mean at the slow, typical and fast corners
 files source no script and read no environment variable. Read alone on the
 routed layout, one corner per session, they give the same worst setup and hold
 slack for every clock as the block's own constraints, within 1.2 ps on both
-revisions of R15 and 1.5 ps on those of R12 (``make handoff`` fails beyond
-5 ps).
+revisions of R15, 2.3 ps on revision 2's layout of R18 and 1.5 ps on those of
+R12 (``make handoff`` fails beyond 5 ps).
 
 Latency
 -------
@@ -279,7 +279,8 @@ picoseconds that the model's tables and lumped pin capacitances cost.
 
 The largest difference per group and corner, in ns, for setup or hold, from
 the base layout of release 1.1 (run R15, ``make handoff``). The revision after
-the late change gives the same figures within 1 ps.
+the late change, and revision 2 on the layout of R18, give the same figures
+within 1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -320,7 +321,7 @@ the late change gives the same figures within 1 ps.
 The inputs agree within 6 ps. The outputs are pessimistic by the flat run's
 CRPR alone, up to 0.18 ns for AXI4-Lite at the slow corner, whose registers
 share the gated clock with the reference register. Without CRPR, every
-residual lies between -6.1 and +5.4 ps on both revisions. An earlier build of
+residual lies between -6.1 and +5.4 ps on all three revisions. An earlier build of
 release 1.1 reached +6.8 ps on input hold at ``s_axis_adc_tvalid`` and
 ``axil_phase``, so the check allows 10 ps of optimism. On release 1.0's base
 layout, rebuilt from tag v1.0, the residuals lay between -4 and +3.3 ps.
@@ -365,7 +366,23 @@ Revision 2 keeps every cell of revision 1 where it is, fill included, and
 unchanged against revision 1. Only metal and via layers change, so wafers
 with revision 1's base layers take revision 2's metal masks. The build
 checks revision 1's base layers against a digest taken from release 1.1
-before it makes revision 2.
+before it makes revision 2. The list of R18 (``make rev2-masks``, a
+comparison of the two GDS files layer by layer):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Revision 2 against revision 1
+   * - Metal1 to Metal5 drawing, Via1 to Via4 drawing
+     - changed: new masks
+   * - TopVia1 and TopMetal1 drawing, where the chip's grid lands
+     - unchanged
+   * - Pin, text and resistor marker layers of Metal1 to Metal4 and TopMetal1
+     - unchanged
+   * - Activ, GatPoly, Cont, pSD, NWell, the diode and SRAM markers, DigiBnd,
+       TEXT and prBoundary
+     - unchanged: revision 1's base masks stand
 
 Fixes in metal
 --------------

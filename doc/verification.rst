@@ -53,6 +53,10 @@ of that chain.
        the spares, 688 or 689 per ``core_clk`` chain and 326 on ``adc_clk``
      - pass, 512 bits per chain
      - not timed
+   * - routed revision 2 of release 1.2 (R18), the same chains, with its
+       32 copy flops among the spares
+     - pass, 512 bits per chain
+     - not timed
    * - placed (from ``3_place.def``), same chains
      - pass
      - 1.4 s

@@ -199,6 +199,19 @@ decided something is listed beside its row.
      - 1.458
      - :doc:`r17_rev2_edit`
 
-``signoff.csv`` holds the figures that sign-off recorded in R15.
+   * - R18
+     - f2e6ef5
+     - sign-off of the three revisions with the extra DRC rules, PASS
+     - +0.612 base, +0.381 revision 1, +0.332 revision 2
+     - 0
+     - +0.035 (fast)
+     - 0
+     - 0
+     - 1.458
+     - :doc:`r18_signoff_three`
+
+``signoff.csv`` holds the figures that sign-off recorded in R18.
 ``floorplan.png`` shows the placed base layout of R15 with its spare cells
-and ``layout.png`` the routed base layout of R15.
+and ``layout.png`` the routed base layout of R15, which R18 rebuilt
+unchanged. ``rev2_edit.png`` shows revision 2's layout, the same in R17 and
+R18, with the spares that its edit used.

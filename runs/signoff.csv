@@ -40,3 +40,24 @@ meander-eco,setup_slack_ns,0.380569
 meander-eco,synth_cells,77812
 meander-eco,timed_endpoints,48259
 meander-eco,wire_length_um,4.02923e+06
+meander-rev2,base_cells_changed,0
+meander-rev2,bench_idle_end_ns,203150
+meander-rev2,bench_idle_start_ns,200150
+meander-rev2,bench_latency_cycles,586
+meander-rev2,bench_load_end_ns,149037
+meander-rev2,bench_load_start_ns,132653
+meander-rev2,bench_throughput_permille,1000
+meander-rev2,cell_area_um2,1.45843e+06
+meander-rev2,core_area_um2,3.88554e+06
+meander-rev2,die_area_um2,3.97319e+06
+meander-rev2,excepted_endpoints,3363
+meander-rev2,exceptions,19
+meander-rev2,hold_slack_ns,0.034643
+meander-rev2,max_delays_ns,69.9688
+meander-rev2,multicycles,3
+meander-rev2,period_ns,7.692
+meander-rev2,power_mw,129.48
+meander-rev2,setup_slack_ns,0.331674
+meander-rev2,synth_cells,77934
+meander-rev2,timed_endpoints,48323
+meander-rev2,wire_length_um,4.0917e+06

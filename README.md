@@ -14,42 +14,58 @@ window tables are loaded over AXI4-Lite. The block is one flat level,
 
 ## Targets and results
 
-Release 1.1 is signed off in both revisions. The base revision (`meander`)
-and the revision after the late change (`meander-eco`, an edit of the routed
-base layout) each gave SIGNOFF PASS in run R15, with the kit's extra DRC rules
-run, and the project's own checks passed on both layouts. R15 was made by
-`make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit cebf472;
-the late change's sign-off ran by hand in the same checkout, alongside the
-end of the base revision's DRC (`runs/r15_signoff_both.rst` says why).
-Release 1.1 is commit fb0d65d, tagged `v1.1`, which changes only documents
-and `runs/signoff.csv` after R15, and `signoff run --release` passed on it
-for both configurations (R16). Release 1.0 (tag `v1.0`, runs R12 and R13) stays
-buildable from its tag. Every figure below is from R15 unless the last
-column names another run; `runs/index.rst` gives each run's commit.
+Release 1.2 is signed off in three revisions. The base revision
+(`meander`), revision 1 after the late change (`meander-eco`, an edit of the
+routed base layout) and revision 2 (`meander-rev2`, an edit of revision 1's
+routed layout in the metal and via layers alone) each gave SIGNOFF PASS in
+run R18, one `make signoff SIGNOFF_FLAGS=--record` call in a clean checkout
+of commit f2e6ef5, with the kit's extra DRC rules run, and the project's own
+checks passed on all three layouts in the same call, which exited 0
+(`runs/r18_signoff_three.rst`). Release 1.2 is the commit that records R18.
+After f2e6ef5 it changes documents, run records, `runs/signoff.csv`, the
+order of CI's checks and one report target (`make rev2-spares`), none of
+which a layout or a sign-off check reads. `signoff run --release` has not
+yet run on that commit (R19 is open): R18's make call took 6 hours 41
+minutes on this machine, and the release runs did not fit after it. Every figure below is from R18
+unless the last column names another run; `runs/index.rst` gives each run's
+commit.
 
-| Target | Limit | Base | Late change | Run |
-|---|---|---|---|---|
-| `core_clk` setup, slow corner (1.08 V, 125 C), functional mode | 130 MHz (7.692 ns), 3% uncertainty | +0.612 ns | +0.381 ns | R15 |
-| `adc_clk` setup, slow corner, functional mode | 125 MHz (8.000 ns) | +2.629 ns | +2.629 ns | R15 |
-| `axil_clk` setup, slow corner, functional mode | 65 MHz (15.385 ns) | +2.531 ns | +2.531 ns | R15 |
-| Hold, fast corner (1.32 V, -40 C), both modes | 50 ps uncertainty | +0.035 ns | +0.035 ns | R15 |
-| Hold, slow corner, both modes | 50 ps uncertainty | +0.188 ns | +0.196 ns | R15 |
-| Scan shift mode setup, slow corner | 25 MHz (40 ns) | +10.56 ns (reset), +17.51 ns (`core_clk`) | same | R15 |
-| Port budgets: ADC stream, phase stream, AXI4-Lite | 3.6, 3.1, 7.7 ns outside | applied and met; port skew 0.075 ns | applied and met; port skew 0.075 ns | R15 |
-| Outline | 3:2 at 63% starting utilization, die at most 3,973,200 um2 | 2,433.12 x 1,632.96 um (3,973,188 um2), fixed since RTL freeze; 62.86% at the floorplan, 64.17% placed | same, frozen | R15 |
-| Pins | ADC west, phase stream east, AXI4-Lite and clocks north | release 1.0's places (floorplan check) | frozen | R15 |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required (routing check) | same | R15 |
-| Static IR drop, fed at the chip grid's crossings | 3% per rail | 0.080% VDD, 0.086% VSS | 0.080%, 0.086% | R15 |
-| `core_clk` tree, every register and SRAM pin, slow corner | 3.0 ns insertion, 0.6 ns skew | 1.614 to 1.970 ns, 0.356 ns | same | R15, `make check-clock-tree` |
-| Idle standard-cell power, from the bench's idle and sustained runs | at most 15% of full load | 4.27% (4.735 of 110.871 mW) | 4.27% (4.735 of 110.964 mW) | R15, `make idle-power` |
-| Throughput | 1000 samples per 1000 offered | 1000 | 1000 | R15 (bench `workload`) |
-| Latency | at most 650 core cycles | 586 (584 within two for every sub-sweep) | 586 | R15 (bench `workload`) |
-| Late change, cells added or moved | at most 300 | n/a | 23 added (all of them spare flops renamed by the edit), 0 moved | R15 (frozen check) |
-| DRC (main and extra rules), LVS, antennas, router violations | none | clean | clean | R15 |
-| Cells | about 105,000 planned, 210,000 at most | 77,053 synthesized, 90,282 placed | 77,812 synthesized from the patched RTL, 90,282 placed | R15 |
+| Target | Limit | Base | Revision 1 | Revision 2 | Run |
+|---|---|---|---|---|---|
+| `core_clk` setup, slow corner (1.08 V, 125 C), functional mode | 130 MHz (7.692 ns), 3% uncertainty | +0.612 ns | +0.381 ns | +0.332 ns | R18 |
+| `adc_clk` setup, slow corner, functional mode | 125 MHz (8.000 ns) | +2.629 ns | +2.629 ns | +2.629 ns | R18 |
+| `axil_clk` setup, slow corner, functional mode | 65 MHz (15.385 ns) | +2.531 ns | +2.531 ns | +2.531 ns | R18 |
+| Hold, fast corner (1.32 V, -40 C), both modes | 50 ps uncertainty | +0.035 ns | +0.035 ns | +0.035 ns | R18 |
+| Hold, slow corner, both modes | 50 ps uncertainty | +0.188 ns | +0.196 ns | +0.195 ns | R18 |
+| Scan shift mode setup, slow corner | 25 MHz (40 ns) | +10.56 ns (reset) | +10.56 ns | +10.55 ns | R18 |
+| Port budgets: ADC stream, phase stream, AXI4-Lite | 3.6, 3.1, 7.7 ns outside | applied and met; port skew 0.075 ns | same | applied and met; port skew 0.071 ns | R18 |
+| Outline | 3:2 at 63% starting utilization, die at most 3,973,200 um2 | 2,433.12 x 1,632.96 um (3,973,188 um2), fixed since RTL freeze; 62.86% at the floorplan, 64.17% placed | same, frozen | same, frozen | R18 |
+| Pins | ADC west, phase stream east, AXI4-Lite and clocks north | release 1.0's places (floorplan check) | frozen | frozen | R18 |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required (routing check) | same | same, TopMetal1 and TopVia1 unchanged from revision 1 | R18 |
+| Static IR drop, fed at the chip grid's crossings | 3% per rail | 0.080% VDD, 0.086% VSS | same | same | R18 |
+| `core_clk` tree, every register and SRAM pin, slow corner | 3.0 ns insertion, 0.6 ns skew | 1.614 to 1.970 ns, 0.356 ns | same | 1.615 to 1.970 ns, 0.355 ns | R18, `make check-clock-tree` |
+| Idle standard-cell power, from the bench's idle and sustained runs | at most 15% of full load | 4.27% | 4.27% | 4.26% (4.734 mW idle) | R18, `make idle-power` |
+| Throughput | 1000 samples per 1000 offered | 1000 | 1000 | 1000 | R18 (bench `workload`) |
+| Latency | at most 650 core cycles | 586 (584 within two for every sub-sweep) | 586 | 586 | R18 (bench `workload`) |
+| Cells added or moved by the change | at most 300 (late change); none (revision 2, metal only) | n/a | 23 added (spare flops renamed by the edit), 0 moved | 0 added, removed, resized or moved; 130 spares reconnected | R18 (frozen check) |
+| Base layers of revision 1 | as on wafers (digest of release 1.1) | n/a | match the digest | only metal and via masks change (Metal1 to Metal5, Via1 to Via4) | R18, `make rev1-base-check rev2-masks` |
+| DRC (main and extra rules), LVS, antennas, router violations | none | clean | clean | clean | R18 |
+| Cells | about 105,000 planned, 210,000 at most | 77,053 synthesized, 90,282 placed | 77,812 synthesized from the patched RTL, 90,282 placed | 77,934 synthesized from the patched RTL, 90,282 placed | R18 |
 
 Metal fill and density are the chip's and were not checked on the block
 alone.
+
+## Releases
+
+A clone of the repository carries no tags, so each release is named by its
+commit. The tags `v1.0` and `v1.1` in the original repository mark the same
+commits.
+
+| Release | Commit | Content | Runs |
+|---|---|---|---|
+| 1.0 | ad5c4c5 | base revision and revision 1 | R12, R13 |
+| 1.1 | fb0d65d | both revisions with spare grid, fixed outline and revision ties | R15, R16 |
+| 1.2 | the commit that records R18; its release runs (R19) are open | revision 2 in metal alone, beside both earlier revisions | R17, R18 |
 
 ## Status
 
@@ -62,24 +78,35 @@ and adds none, sets revision 1 by moving one gate pin to the other tie, is
 proved equal to the patched RTL, and keeps the macros, pins, outline, power
 grid and clock tree of the base layout.
 
+Revision 2 holds the fade floor for each sub-sweep (`eco/rev2/`, applied to a
+copy of revision 1's sources). `flow/rev2.tcl` makes it on revision 1's routed
+database by reconnecting 130 spare cells and routing the touched nets again:
+no cell is added, removed, resized or moved, fill included, and only the
+Metal1 to Metal5 and Via1 to Via4 masks change. Three of the copy flops are
+grid flops whose clock pin moved onto a leaf of engine 1's datapath clock,
+because that branch held 13 free flops. The build stops unless the rebuilt
+revision 1 matches `flow/rev1_base.digest`, taken from a rebuild of release
+1.1's commit. The edited netlist is proved equal to revision 2's RTL.
+
 For a later fix in metal alone, 51 spare clusters sit on a 180 um grid over
 the standard-cell area, beside larger sites at the three stores and the
-input FIFO (`doc/floorplan.rst`, `doc/integration.rst`). Every spare flop is
-in the scan chains, which hold 688 or 689 flops each on `core_clk`.
+input FIFO (`doc/floorplan.rst`, `doc/integration.rst`). Revision 2 used most
+of those east of the spine. Every spare flop is in the scan chains, which
+hold 688 or 689 flops each on `core_clk`.
 
 `make handoff` writes each revision's views into `build/handoff/REVISION/`:
 GDS, LEF abstract, Liberty at the slow, typical and fast corners, netlist,
 SPEF and a stand-alone SDC of each mode with the port delays resolved to
-numbers. It compares every functional port group of each Liberty view with
-flat timing of the same layout. The views cover the functional mode, and the
-shift budgets come with the shift SDC. The integration notes
-(`doc/integration.rst`) give the chip grid that the block expects, the
-latency offset, and the rule that `test_mode` changes only while the resets
-are asserted.
+numbers, and for revision 2 the mask list against revision 1. It compares
+every functional port group of each Liberty view with flat timing of the same
+layout. The views cover the functional mode, and the shift budgets come with
+the shift SDC. The integration notes (`doc/integration.rst`) give the chip
+grid that the block expects, the latency offset, and the rule that
+`test_mode` changes only while the resets are asserted.
 
 Known weaknesses are listed where they are found: the mutant survivors in
-`tb/README.rst`, the rtl check's random cycles for the FFT products in
-`runs/r15_signoff_both.rst`, and the review findings in
+`tb/README.rst`, the rtl check's random cycles for the FFT products and the
+other open points in the run records, and the review findings in
 `doc/design_review.rst`.
 
 ## Layout of the repository
@@ -108,7 +135,7 @@ equivalence run on the tools that `tools/README.rst` lists.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the model's self-checks, the four-state reset and top-bench checks, sign-off's lock, design, bench, mutant and coverage checks, synthesis, the flow to GDS, the floorplan check, the early sign-off check, the layout checks and equivalence of the routed netlist, then the late change's unit benches with the broken-mask check, edit, bench, layout and frozen checks and equivalence |
+| `make ci` | the test command, in two halves side by side: the model's self-checks, the four-state reset and top-bench checks, sign-off's lock, design, bench, mutant and coverage checks and the unit benches of revisions 1 and 2 with their bad-input runs; beside them synthesis, the flow to GDS, the floorplan check, the early sign-off check, the layout checks and equivalence of the routed netlist, then the late change's edit, bench, layout and frozen checks and equivalence, then revision 1's base-layer digest, revision 2's edit, mask list, bench, layout and frozen checks and equivalence, each bad-input check included |
 | `make synth` | synthesis into `build/synth/` |
 | `make cells` | cell count by unit |
 | `make place`, `make layout` | the flow through detailed placement, or to GDS |
@@ -116,8 +143,12 @@ equivalence run on the tools that `tools/README.rst` lists.
 | `make equiv` | equivalence of the netlist with the RTL |
 | `make eco-sources`, `make eco-layout` | the patched copy of the sources in `build/eco/src/`, and the late change's edit of the routed base layout to GDS |
 | `make eco-equiv`, `make eco-units` | equivalence of the edited netlist with the patched RTL, and the unit benches at revision 1 |
-| `make signoff` | both layouts to GDS, the whole sign-off command on both revisions, one after the other with the extra DRC rules, and the project's own checks on both layouts; `SIGNOFF_FLAGS` adds `--record` or `--release` |
-| `make handoff` | hand-off views of both revisions in `build/handoff/base/` and `build/handoff/eco/` |
+| `make signoff` | the three layouts to GDS, the whole sign-off command on the three revisions side by side with the extra DRC rules, and the project's own checks on the three layouts; `SIGNOFF_FLAGS` adds `--record` or `--release` |
+| `make rev2-sources`, `make rev2-layout` | revision 2's patched copy in `build/rev2/src/`, and its metal-only edit of revision 1's routed layout to GDS |
+| `make rev2-equiv`, `make rev2-units`, `make rev2-checks` | equivalence of revision 2's netlist with its RTL, its unit benches, and the own checks on its layout |
+| `make rev1-base-check`, `make rev2-masks` | revision 1's base layers against the committed digest, and revision 2's mask list |
+| `make rev2-spares` | free spares of revision 1's layout by phase unit, clock branch and distance, and revision 2's copy flops with their clocks and distances |
+| `make handoff` | hand-off views of the three revisions in `build/handoff/base/`, `build/handoff/eco/` and `build/handoff/rev2/` |
 | `make units` | the unit testbenches |
 
 `build/` may be a link to a scratch folder. Everything in it is rebuilt from
