@@ -21,10 +21,11 @@ routed layout in the metal and via layers alone) each gave SIGNOFF PASS in
 run R18, one `make signoff SIGNOFF_FLAGS=--record` call in a clean checkout
 of commit f2e6ef5, with the kit's extra DRC rules run, and the project's own
 checks passed on all three layouts in the same call, which exited 0
-(`runs/r18_signoff_three.rst`). Release 1.2 is the commit that records R18.
-After f2e6ef5 it changes documents, run records, `runs/signoff.csv`, the
-order of CI's checks and one report target (`make rev2-spares`), none of
-which a layout or a sign-off check reads. `signoff run --release` has not
+(`runs/r18_signoff_three.rst`). Release 1.2 is commit a9d805c, which records
+R18. After f2e6ef5 it changes documents, run records, `runs/signoff.csv`, the
+order of CI's checks and two report targets (`make rev2-spares` and
+`make rev2-copy-paths`, with a report mode of the hand-off session script),
+none of which a layout or a sign-off check reads. `signoff run --release` has not
 yet run on that commit (R19 is open): R18's make call took 6 hours 41
 minutes on this machine, and the release runs did not fit after it. Every figure below is from R18
 unless the last column names another run; `runs/index.rst` gives each run's
@@ -65,7 +66,7 @@ commits.
 |---|---|---|---|
 | 1.0 | ad5c4c5 | base revision and revision 1 | R12, R13 |
 | 1.1 | fb0d65d | both revisions with spare grid, fixed outline and revision ties | R15, R16 |
-| 1.2 | the commit that records R18; its release runs (R19) are open | revision 2 in metal alone, beside both earlier revisions | R17, R18 |
+| 1.2 | a9d805c; its release runs (R19) are open | revision 2 in metal alone, beside both earlier revisions | R17, R18 |
 
 ## Status
 
@@ -148,6 +149,7 @@ equivalence run on the tools that `tools/README.rst` lists.
 | `make rev2-equiv`, `make rev2-units`, `make rev2-checks` | equivalence of revision 2's netlist with its RTL, its unit benches, and the own checks on its layout |
 | `make rev1-base-check`, `make rev2-masks` | revision 1's base layers against the committed digest, and revision 2's mask list |
 | `make rev2-spares` | free spares of revision 1's layout by phase unit, clock branch and distance, and revision 2's copy flops with their clocks and distances |
+| `make rev2-copy-paths` | the worst setup and hold paths into and out of revision 2's copy flops, one timing session a corner on the flow's extraction |
 | `make handoff` | hand-off views of the three revisions in `build/handoff/base/`, `build/handoff/eco/` and `build/handoff/rev2/` |
 | `make units` | the unit testbenches |
 
