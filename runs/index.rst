@@ -210,6 +210,17 @@ decided something is listed beside its row.
      - 1.458
      - :doc:`r18_signoff_three`
 
+   * - R19
+     - a9d805c
+     - release of the three revisions, PASS
+     - +0.612 base, +0.381 revision 1, +0.332 revision 2
+     - 0
+     - +0.035 (fast)
+     - 0
+     - 0
+     - 1.458
+     - :doc:`r19_release`
+
 ``signoff.csv`` holds the figures that sign-off recorded in R18.
 ``floorplan.png`` shows the placed base layout of R15 with its spare cells
 and ``layout.png`` the routed base layout of R15, which R18 rebuilt

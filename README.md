@@ -25,11 +25,12 @@ checks passed on all three layouts in the same call, which exited 0
 R18. After f2e6ef5 it changes documents, run records, `runs/signoff.csv`, the
 order of CI's checks and two report targets (`make rev2-spares` and
 `make rev2-copy-paths`, with a report mode of the hand-off session script),
-none of which a layout or a sign-off check reads. `signoff run --release` has not
-yet run on that commit (R19 is open): R18's make call took 6 hours 41
-minutes on this machine, and the release runs did not fit after it. Every figure below is from R18
-unless the last column names another run; `runs/index.rst` gives each run's
-commit.
+none of which a layout or a sign-off check reads. `signoff run --release`
+passed on all three configurations at a9d805c, with the lock and R18's
+recorded figures checked (run R19, `runs/r19_release.rst`). Every figure
+below is from R18 unless the last column names another run; R19's setup,
+hold, power and cell figures equal R18's, and `runs/index.rst` gives each
+run's commit.
 
 | Target | Limit | Base | Revision 1 | Revision 2 | Run |
 |---|---|---|---|---|---|
@@ -66,7 +67,7 @@ commits.
 |---|---|---|---|
 | 1.0 | ad5c4c5 | base revision and revision 1 | R12, R13 |
 | 1.1 | fb0d65d | both revisions with spare grid, fixed outline and revision ties | R15, R16 |
-| 1.2 | a9d805c; its release runs (R19) are open | revision 2 in metal alone, beside both earlier revisions | R17, R18 |
+| 1.2 | a9d805c | revision 2 in metal alone, beside both earlier revisions | R17, R18, R19 |
 
 ## Status
 
