@@ -66,7 +66,12 @@ CI_LAYOUT_CHECKS ?= slack,constrained,sdc,exceptions,macros,grid,routing
 CI_FUNCTION_CORES ?= $(shell echo $$(( ($$(nproc) + 1) / 2 )))
 CI_LOG := $(BUILD)/ci
 
-.PHONY: ci ci-function ci-layouts
+# The three layouts are built one after the other, since the late change
+# and revision 2 are edits of the routed layout before them. Their checks
+# and equivalence then run side by side, on a third of the cores each.
+CI_LAYOUT_CORES ?= $(shell echo $$(( $$(nproc) / 3 > 0 ? $$(nproc) / 3 : 1 )))
+
+.PHONY: ci ci-function ci-layouts ci-base-checks ci-eco-checks ci-rev2-checks
 
 ci:
 	$(MAKE) eco-sources rev2-sources
@@ -91,17 +96,27 @@ ci-function:
 ci-layouts:
 	$(MAKE) synth
 	$(if $(FLOW_CI_TARGET),$(MAKE) $(FLOW_CI_TARGET))
-	signoff run signoff/meander.toml --early $(EARLY_INPUT) --out $(BUILD)/signoff/ci_early
-	$(if $(FLOW_CI_TARGET),signoff run signoff/meander.toml --only $(CI_LAYOUT_CHECKS) --out $(BUILD)/signoff/ci_layout)
-	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_NETLIST) EQUIV_SCAN=$(if $(filter $(SYNTH_NETLIST),$(FINAL_NETLIST)),0,1)
 	$(MAKE) eco-layout eco-synth
-	signoff run signoff/meander_eco.toml --only design,bench --out $(BUILD)/signoff/ci_eco_function
-	signoff run signoff/meander_eco.toml --only $(CI_LAYOUT_CHECKS),frozen --out $(BUILD)/signoff/ci_eco_layout
-	$(MAKE) eco-equiv
 	$(MAKE) rev1-base-check rev1-base-check-bad rev2-layout rev2-synth
 	$(MAKE) rev2-masks rev2-masks-bad
-	signoff run signoff/meander_rev2.toml --only design,bench --out $(BUILD)/signoff/ci_rev2_function
-	signoff run signoff/meander_rev2.toml --only $(CI_LAYOUT_CHECKS),frozen --out $(BUILD)/signoff/ci_rev2_layout
+	$(MAKE) -j 3 --output-sync=target ci-base-checks ci-eco-checks ci-rev2-checks
+
+ci-base-checks:
+	signoff run signoff/meander.toml -j $(CI_LAYOUT_CORES) --early $(EARLY_INPUT) --out $(BUILD)/signoff/ci_early
+	$(if $(FLOW_CI_TARGET),signoff run signoff/meander.toml -j $(CI_LAYOUT_CORES) --only $(CI_LAYOUT_CHECKS) \
+	    --out $(BUILD)/signoff/ci_layout)
+	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_NETLIST) EQUIV_SCAN=$(if $(filter $(SYNTH_NETLIST),$(FINAL_NETLIST)),0,1)
+
+ci-eco-checks:
+	signoff run signoff/meander_eco.toml -j $(CI_LAYOUT_CORES) --only design,bench --out $(BUILD)/signoff/ci_eco_function
+	signoff run signoff/meander_eco.toml -j $(CI_LAYOUT_CORES) --only $(CI_LAYOUT_CHECKS),frozen \
+	    --out $(BUILD)/signoff/ci_eco_layout
+	$(MAKE) eco-equiv
+
+ci-rev2-checks:
+	signoff run signoff/meander_rev2.toml -j $(CI_LAYOUT_CORES) --only design,bench --out $(BUILD)/signoff/ci_rev2_function
+	signoff run signoff/meander_rev2.toml -j $(CI_LAYOUT_CORES) --only $(CI_LAYOUT_CHECKS),frozen \
+	    --out $(BUILD)/signoff/ci_rev2_layout
 	$(MAKE) rev2-equiv
 
 # Sign-off

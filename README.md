@@ -137,7 +137,7 @@ equivalence run on the tools that `tools/README.rst` lists.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, in two halves side by side: the model's self-checks, the four-state reset and top-bench checks, sign-off's lock, design, bench, mutant and coverage checks and the unit benches of revisions 1 and 2 with their bad-input runs; beside them synthesis, the flow to GDS, the floorplan check, the early sign-off check, the layout checks and equivalence of the routed netlist, then the late change's edit, bench, layout and frozen checks and equivalence, then revision 1's base-layer digest, revision 2's edit, mask list, bench, layout and frozen checks and equivalence, each bad-input check included |
+| `make ci` | the test command, in two halves side by side: the model's self-checks, the four-state reset and top-bench checks, sign-off's lock, design, bench, mutant and coverage checks and the unit benches of revisions 1 and 2 with their bad-input runs; beside them synthesis, the flow to GDS, the floorplan check, the late change's edit, revision 1's base-layer digest, revision 2's edit and mask list, and then, side by side on a third of the cores each, the base revision's early sign-off check, layout checks and equivalence of the routed netlist, the late change's bench, layout and frozen checks and equivalence, and revision 2's bench, layout and frozen checks and equivalence, each bad-input check included |
 | `make synth` | synthesis into `build/synth/` |
 | `make cells` | cell count by unit |
 | `make place`, `make layout` | the flow through detailed placement, or to GDS |
