@@ -70,3 +70,15 @@ Not run here
 - The hand-off views were not written again: revision 2's come from R18
   (``make handoff-rev2``), the base and revision 1's from release 1.1's
   layouts, which R18 rebuilt unchanged.
+
+Continuous integration
+----------------------
+
+``.ci/run`` passed with an empty HOME in 33 min 31 s (22:43:56 to
+23:17:27 UTC), alone on the machine, in a clean clone of da0a144 with the
+change of a35b925 applied; the commit between them changes run records
+only. a35b925 runs the three revisions' layout checks, bench runs and
+equivalence proofs side by side on five cores each, once the three
+layouts are built: the layouts were done at 22:54, the three check sets
+at 23:17. Memory in use peaked at 33.4 GB, sampled every 30 s. R18 had
+measured 73 minutes with the checks in turn, under load.
