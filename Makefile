@@ -91,7 +91,7 @@ ci-function:
 	python3 model/test_model.py
 	$(MAKE) four-state four-state-bench
 	signoff run signoff/meander.toml -j $(CI_FUNCTION_CORES) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci_function
-	$(MAKE) eco-units eco-units-bad rev2-units rev2-bench-bad
+	$(MAKE) eco-units eco-units-bad rev2-units rev2-units-bad rev2-bench-bad
 
 ci-layouts:
 	$(MAKE) synth
@@ -255,7 +255,7 @@ REV2_SRC := $(BUILD)/rev2/src
 REV2_DESIGN := $(BUILD)/rev2/design.json
 REV2_INPUTS := $(ECO_DESIGN) $(wildcard eco/rev2/*.patch) scripts/eco_design.py
 
-.PHONY: rev2-sources rev2-synth rev2-equiv rev2-checks rev2-units rev2-bench-bad
+.PHONY: rev2-sources rev2-synth rev2-equiv rev2-checks rev2-units rev2-units-bad rev2-bench-bad
 
 rev2-sources: $(REV2_DESIGN)
 
@@ -294,6 +294,12 @@ rev2-checks: $(REV2_DESIGN)
 rev2-units: $(REV2_DESIGN)
 	$(MAKE) -k -C $(REV2_SRC) -f $(CURDIR)/Makefile -I $(CURDIR) units \
 	    UNIT_DIR=$(abspath $(BUILD))/rev2/units
+
+# The revision 2 phase bench must fail on five broken copies of the
+# sub-sweep's fade floor: loaded on every result, on bin 1's edge or one
+# edge late, bypassed by the compare, or short of one bit
+rev2-units-bad: $(REV2_DESIGN)
+	tests/units/phase_floor_bad.sh $(REV2_SRC) $(BUILD)/rev2/floor_bad
 
 # Revision 2's late_change run must fail on revision 1's RTL, whose compare
 # takes a floor written in mid-sub-sweep at once

@@ -440,6 +440,74 @@ sub-sweep 14 to take it in every case. It passes on revision 2 with 6,144
 bins, and fails on revision 1's phase unit, whose faded flags in sub-sweep 7
 follow the floor of their own cycle.
 
+No mutant that sign-off drew on revision 2 touched the floor copy: not the
+default draw of R18 and R19, nor the review draws of seeds 1 and 2 (below).
+``tests/units/phase_floor_bad.sh`` (``make rev2-units-bad``, part of CI)
+therefore builds five broken copies of revision 2's phase unit and requires
+the phase bench at revision 2 to fail on each and to pass on the good copy
+(about 2 minutes). With a sixth copy whose edit changes nothing (the copy
+ANDed with all ones) in place of the last, the script printed ``the bench
+did not report FAIL`` for it and exited 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Revision 2's phase unit, broken copy
+     - Phase bench at revision 2
+   * - the copy loads on every result, not only bin 0's
+     - fail with 537 errors
+   * - the copy loads on bin 1's edge
+     - fail with 105 errors
+   * - the copy loads one edge after bin 0's, from the result register's
+       valid and index
+     - fail with 76 errors
+   * - the compare reads the register file's floor, not the copy
+       (revision 1's rule)
+     - fail with 537 errors
+   * - the copy loses bit 13, which only the floors from 8,192 up carry
+     - fail with 514 errors
+
+Review draws of mutants on revision 2
+-------------------------------------
+
+``signoff run signoff/meander_rev2.toml --only mutants --seed N`` ran with
+seeds 1 and 2, on seven cores each, in the clone of commit da0a144 (with the
+change of a35b925) in which CI was measured for R19. A review draw is no
+sign-off, and the default draw passes, but a weakness that it shows is
+listed here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 30 55
+
+   * - Seed
+     - Result
+     - Survivors
+   * - 1
+     - fail: 25 of 30 caught over all modules (at least 85% required, 3 set
+       aside by rule); 19 of 20 in control logic
+     - ``reset_sync``: ``test_mode`` stuck at 1 in the read pointer's
+       synchronizer reset; ``cordic``: stage 7's valid left out of ``busy``;
+       never reset: ``engine.table_request_held``, ``framer.step``,
+       ``framer.clear_references``, ``window.out_keep`` (control)
+   * - 2
+     - pass: 26 of 30 (2 proved equivalent); 16 of 20 in control logic (1
+       set aside)
+     - ``packer``: bit 1 of the room constant inverted; ``window``:
+       ``host_capture`` never reset; ``input_fifo``: ``stopped_seen`` stuck
+       at 0 in ``tready`` and ``~stopped_seen`` stuck at 1; ``cordic_stage``:
+       stage 7's tag bit 8 stuck at 1; ``registers``: the table request's
+       select bit stuck at 1 and ``~request_write`` stuck at 1 in
+       ``request_answered``; ``engine``: ``clock_hold`` stuck at 1
+
+None of these touches revision 2's change: they lie in RTL that all three
+revisions share. The bench resets the core in mid-sweep
+(``reset_core``), yet four registers without a reset survive, so their value
+at that reset does not reach an output in the runs; a bench that resets at
+other points of a sweep and of the table load would be the better test. No
+such test was written in this issue, and the survivors stay open.
+
 The sign-off function checks of ``meander-rev2`` (design, bench, gatesim on
 the synthesized and routed netlists, mutants, coverage, rtl, structure and
 crossings) passed in 12 minutes on the layout of commit 986544b. The mutant

@@ -107,7 +107,8 @@ grid that the block expects, the latency offset, and the rule that
 `test_mode` changes only while the resets are asserted.
 
 Known weaknesses are listed where they are found: the mutant survivors in
-`tb/README.rst`, the rtl check's random cycles for the FFT products and the
+`tb/README.rst`, the review draws of mutants on revision 2 in
+`doc/verification.rst`, the rtl check's random cycles for the FFT products and the
 other open points in the run records, and the review findings in
 `doc/design_review.rst`.
 
@@ -147,7 +148,7 @@ equivalence run on the tools that `tools/README.rst` lists.
 | `make eco-equiv`, `make eco-units` | equivalence of the edited netlist with the patched RTL, and the unit benches at revision 1 |
 | `make signoff` | the three layouts to GDS, the whole sign-off command on the three revisions side by side with the extra DRC rules, and the project's own checks on the three layouts; `SIGNOFF_FLAGS` adds `--record` or `--release` |
 | `make rev2-sources`, `make rev2-layout` | revision 2's patched copy in `build/rev2/src/`, and its metal-only edit of revision 1's routed layout to GDS |
-| `make rev2-equiv`, `make rev2-units`, `make rev2-checks` | equivalence of revision 2's netlist with its RTL, its unit benches, and the own checks on its layout |
+| `make rev2-equiv`, `make rev2-units`, `make rev2-units-bad`, `make rev2-checks` | equivalence of revision 2's netlist with its RTL, its unit benches, the phase bench on five broken copies of the fade floor's copy, and the own checks on its layout |
 | `make rev1-base-check`, `make rev2-masks` | revision 1's base layers against the committed digest, and revision 2's mask list |
 | `make rev2-spares` | free spares of revision 1's layout by phase unit, clock branch and distance, and revision 2's copy flops with their clocks and distances |
 | `make rev2-copy-paths` | the worst setup and hold paths into and out of revision 2's copy flops, one timing session a corner on the flow's extraction |
