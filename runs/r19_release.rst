@@ -82,3 +82,8 @@ equivalence proofs side by side on five cores each, once the three
 layouts are built: the layouts were done at 22:54, the three check sets
 at 23:17. Memory in use peaked at 33.4 GB, sampled every 30 s. R18 had
 measured 73 minutes with the checks in turn, under load.
+
+After e6c8c67 added the five broken floor copies to CI's function half,
+``.ci/run`` passed again with an empty HOME in a clean clone of that commit,
+alone on the machine, in 33 min 38 s (23:35:24 to 00:09:02 UTC), with
+33.1 GB of memory in use at its peak.
