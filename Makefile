@@ -299,7 +299,13 @@ rev2-units: $(REV2_DESIGN)
 # sub-sweep's fade floor: loaded on every result, on bin 1's edge or one
 # edge late, bypassed by the compare, or short of one bit
 rev2-units-bad: $(REV2_DESIGN)
-	tests/units/phase_floor_bad.sh $(REV2_SRC) $(BUILD)/rev2/floor_bad
+	tests/units/phase_floor_bad.sh prepare $(REV2_SRC) $(BUILD)/rev2/floor_bad
+	while read -r variant; do \
+	    $(call check_sim,$(BUILD)/rev2/floor_bad/$$variant/files.f,phase_tb) \
+	        >$(BUILD)/rev2/floor_bad/$$variant.log 2>&1 || \
+	        echo "simulator exit status $$?" >>$(BUILD)/rev2/floor_bad/$$variant.log; \
+	done <$(BUILD)/rev2/floor_bad/variants
+	tests/units/phase_floor_bad.sh judge $(BUILD)/rev2/floor_bad
 
 # Revision 2's late_change run must fail on revision 1's RTL, whose compare
 # takes a floor written in mid-sub-sweep at once

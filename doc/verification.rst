@@ -443,11 +443,12 @@ follow the floor of their own cycle.
 No mutant that sign-off drew on revision 2 touched the floor copy: not the
 default draw of R18 and R19, nor the review draws of seeds 1 and 2 (below).
 ``tests/units/phase_floor_bad.sh`` (``make rev2-units-bad``, part of CI)
-therefore builds five broken copies of revision 2's phase unit and requires
-the phase bench at revision 2 to fail on each and to pass on the good copy
-(about 2 minutes). With a sixth copy whose edit changes nothing (the copy
-ANDed with all ones) in place of the last, the script printed ``the bench
-did not report FAIL`` for it and exited 1.
+therefore builds five broken copies of revision 2's phase unit, runs the
+phase bench at revision 2 on each in the four-state simulator, and requires
+it to fail on each and to pass on the good copy (about 10 seconds). With a
+copy whose edit changes nothing (the copy ANDed with all ones) in place of
+the last, the check printed ``the bench did not report FAIL`` for it and
+exited 1.
 
 .. list-table::
    :header-rows: 1
@@ -456,17 +457,17 @@ did not report FAIL`` for it and exited 1.
    * - Revision 2's phase unit, broken copy
      - Phase bench at revision 2
    * - the copy loads on every result, not only bin 0's
-     - fail with 537 errors
+     - fail with 475 errors
    * - the copy loads on bin 1's edge
-     - fail with 105 errors
+     - fail with 86 errors
    * - the copy loads one edge after bin 0's, from the result register's
        valid and index
-     - fail with 76 errors
+     - fail with 55 errors
    * - the compare reads the register file's floor, not the copy
        (revision 1's rule)
-     - fail with 537 errors
+     - fail with 475 errors
    * - the copy loses bit 13, which only the floors from 8,192 up carry
-     - fail with 514 errors
+     - fail with 489 errors
 
 Review draws of mutants on revision 2
 -------------------------------------
@@ -506,7 +507,7 @@ revisions share. The bench resets the core in mid-sweep
 (``reset_core``), yet four registers without a reset survive, so their value
 at that reset does not reach an output in the runs; a bench that resets at
 other points of a sweep and of the table load would be the better test. No
-such test was written in this issue, and the survivors stay open.
+such test was written for release 1.2, and the survivors stay open.
 
 The sign-off function checks of ``meander-rev2`` (design, bench, gatesim on
 the synthesized and routed netlists, mutants, coverage, rtl, structure and

@@ -539,6 +539,5 @@ there must move clock pins again. None of the 30 mutants drawn on revision 2
 touched its floor copy or the copy's load select, so that logic rests on the
 revision 2 bench runs and the phase unit's bench.
 
-``signoff run --release`` did not run in this session: R18 ended 6 hours
-41 minutes after its start. R19 ran it on the commit that records R18
-(:doc:`r19_release`).
+``signoff run --release`` ran after R18, as R19, on the commit that records
+R18 (:doc:`r19_release`).
