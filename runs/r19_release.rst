@@ -86,4 +86,6 @@ measured 73 minutes with the checks in turn, under load.
 After e6c8c67 added the five broken floor copies to CI's function half,
 ``.ci/run`` passed again with an empty HOME in a clean clone of that commit,
 alone on the machine, in 33 min 38 s (23:35:24 to 00:09:02 UTC), with
-33.1 GB of memory in use at its peak.
+33.1 GB of memory in use at its peak. Once bbc08f5 ran those copies in the
+four-state simulator, it passed in a clean clone of bbc08f5 in 35 min 34 s
+(00:14:43 to 00:50:17 UTC), with 34.2 GB at its peak.
