@@ -174,7 +174,8 @@ The register file sits in the core domain. Addresses are byte addresses of
      - RO
      - see text
      - bits 3:0 ``NUM_ENGINES``; bits 15:8 revision (0 base, 1 after the late
-       change, 2 with the floor held for each sub-sweep)
+       change, 2 with the floor held for each sub-sweep). The derivative
+       ``meander_single`` reads 0x0201
    * - 0x008
      - ``CTRL``
      - RW
@@ -306,9 +307,44 @@ Where requests meet
        order, later by the stall.
    * - Two sub-sweeps' words on the output stream
      - They interleave, engine 0's word first on each step, as the
-       specification's section on output words gives.
+       specification's section on output words gives. In ``meander_single``
+       they never meet (see *Output order* below).
    * - A sweep start during a flush
      - It waits in the input FIFO until the flush ends.
+
+Output order
+------------
+
+In ``meander`` the words of an even sub-sweep and of the odd one after it
+interleave while both engines deliver (see *Where requests meet*). In
+``meander_single`` only even sub-sweeps come out, one after the other, with
+one word on every other step. With the output always ready, a sweep's first
+words in both are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - ``meander`` (sub-sweep, bin)
+     - ``meander_single`` (sub-sweep, bin)
+   * - 1, 2, 3
+     - (0, 0), (0, 128), (0, 64)
+     - (0, 0), (0, 128), (0, 64)
+   * - 128
+     - (0, 254), engine 0's arrival 127
+     - (0, 254)
+   * - 129, 130
+     - (0, 1), then engine 1's first word (1, 0)
+     - (0, 1), (0, 129)
+   * - 131, 132
+     - (0, 129), (1, 128)
+     - (0, 65), (0, 193)
+   * - 256
+     - (1, 252), engine 1's arrival 63
+     - (0, 255) with TLAST, about 530 cycles after word 1
+   * - 257
+     - (0, 3), engine 0's arrival 192
+     - (2, 0), about 532 cycles after word 1
 
 Latency
 -------
@@ -318,4 +354,5 @@ its bin 255, with ``m_axis_phase_tready`` high: ``LATENCY_CYCLES`` = 584 core
 cycles, within two, for every kept sub-sweep. Most sub-sweeps take 582 or 583
 cycles. Sub-sweep 12 takes 586, because its last FFT steps fall in the first
 cycles of a flush, while the framer is still making up the four cycles it
-waited for the next sweep start.
+waited for the next sweep start. ``meander_single`` has the same figure,
+since its one engine is engine 0.

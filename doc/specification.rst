@@ -757,3 +757,86 @@ because the first valid bin after a reset is always a bin 0. The revision
 field moves bit 0's gate pin back to its tie-low cell and bit 1's to its
 tie-high cell.
 
+
+Single-engine derivative
+------------------------
+
+``meander_single`` is the block with one engine, for an interrogator that
+needs a phase sample per bin every 512 samples. It carries revision 2's
+function, so its RTL is revision 2's (the base RTL with the patches of
+``eco/`` and ``eco/rev2/``) at ``NUM_ENGINES = 1``. The engine count is also
+set by the define ``MEANDER_NUM_ENGINES``, which the derivative's design
+description sets for the RTL and the testbench alike. Where the define is
+not given the count is 2, so the three revisions of ``meander`` elaborate as
+before.
+
+Only engine 0 is built. The framer still frames every sub-sweep, and the
+even ones (0, 2, ... 14, eight per sweep) go to engine 0. The odd ones are
+framed and dropped, since no engine takes their samples. The block therefore
+still takes one sample in every core cycle, and a bin gets a new phase every
+512 samples. The latency is the base's, 584 cycles within two for every
+kept sub-sweep, because engine 0's path is unchanged. A flush after a sweep
+takes the same 546 steps, which bring sub-sweep 14 out of engine 0.
+
+Each bin's unwrapped phase advances with the even sub-sweeps alone. Its
+stored difference and phase are those of the last even sub-sweep, and its
+difference is taken against the same sub-sweep of the sweep before, as in
+the base. The revision 2 floor rule holds with the one engine's bin-0 edges,
+which come about 532 core cycles apart, so a floor written during a sweep
+applies from the first even sub-sweep whose bin-0 edge follows the write's
+response edge.
+
+The output carries only even sub-sweep numbers. A sub-sweep's words leave in
+arrival order (``k = bitrev8(a)``), one on every other step, and the 256
+words of one sub-sweep all leave before the first word of the next, so
+TLAST delimits a sub-sweep here. The host interface differs in three values:
+``CONFIG`` reads 0x0201 (one engine, revision 2), ``REFERENCE_VALID`` sets
+only its even bits (0x5555 after a whole sweep), and an access to
+``WINDOW1`` answers DECERR and reads 0.
+
+The output FIFO keeps the base's reserve of 72 words for data in flight,
+sized for two engines. One engine needs half of it, so under output
+backpressure the steps stop a little earlier than they must, and a stall
+has to last about twice as long before ``s_axis_adc_tready`` falls. Nothing
+else changes.
+
+The plan for one engine is 57,750 cells (about 45% fewer than the base's
+plan). The first synthesis gave the following figures, counted before scan
+replacement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Plan
+     - Synthesis
+   * - Window
+     - 2,000
+     - 1,258
+   * - FFT
+     - 33,000
+     - 27,412
+   * - Phase unit
+     - 12,000
+     - 7,683
+   * - Input FIFO, framer, unwrap, packer, register file, clock and reset
+       control
+     - 11,000
+     - 4,796
+   * - Total with one engine
+     - 57,750
+     - 41,149
+
+Each unit lies where the base's does, for the same reasons (see *Size*):
+the CORDIC is smaller than planned and the shared units keep their large
+stores in SRAMs. The shared units lose nothing with engine 1, apart from
+its reference-valid bits and its table's read path in the register file.
+The derivative's own outline is derived in the floorplan description
+(*Floorplan*, "Single-engine derivative").
+
+The define is the only RTL change for the derivative. The base netlist
+synthesized from the changed RTL is the same file as release 1.2's, and
+the revisions' netlists are proved equal to their RTL in CI. The testbench
+at one engine found no fault in the RTL's one-engine branch. Its own
+two-engine assumptions were changed in ``single/tb.patch``, as the
+verification notes list.

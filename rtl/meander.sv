@@ -1,7 +1,13 @@
 // Meander-OFDR beat demodulator, top level
 
+// The engine count also comes from a define, because the sign-off design
+// description can set defines but no parameters. Two engines by default.
+`ifndef MEANDER_NUM_ENGINES
+`define MEANDER_NUM_ENGINES 2
+`endif
+
 module meander #(
-  parameter int NUM_ENGINES = 2
+  parameter int NUM_ENGINES = `MEANDER_NUM_ENGINES
 ) (
   input  logic        core_clk,
   input  logic        adc_clk,
