@@ -315,6 +315,62 @@ rev2-bench-bad: $(REV2_DESIGN)
 	    FOUR_STATE_DESIGN=$(REV2_DESIGN) bench_runs=late_change
 	grep -q 'copied at its bin-0 edge' $(BUILD)/rev2/bench_bad/late_change.log
 
+# Single-engine derivative
+# meander_single is revision 2 at one engine. Its copy of the sources starts
+# from revision 2's, takes the bench and model patches in single/, and
+# writes its cases again at one engine. The engine count is a define that
+# its design description sets for the RTL and the bench alike.
+SINGLE_SRC := $(BUILD)/single/src
+SINGLE_DESIGN := $(BUILD)/single/design.json
+SINGLE_DEFINES := MEANDER_NUM_ENGINES=1
+SINGLE_INPUTS := $(REV2_DESIGN) $(wildcard single/*.patch) scripts/eco_design.py
+
+.PHONY: single-sources single-synth single-cells single-model
+
+single-sources: $(SINGLE_DESIGN)
+
+$(SINGLE_DESIGN): $(SINGLE_INPUTS)
+	rm -rf $(SINGLE_SRC)
+	mkdir -p $(SINGLE_SRC)
+	cp -r $(REV2_SRC)/. $(SINGLE_SRC)/
+	for patch in $(sort $(wildcard single/*.patch)); do \
+	    patch -d $(SINGLE_SRC) -p1 --no-backup-if-mismatch --quiet <$$patch; \
+	done
+	cd $(SINGLE_SRC) && python3 tests/cases/gen_cases.py
+	python3 scripts/eco_design.py $(SINGLE_SRC)/design.json $(SINGLE_SRC) $(SINGLE_DEFINES) >$@
+
+SINGLE_RTL = $(addprefix $(SINGLE_SRC)/,$(RTL))
+SINGLE_SYNTH_DIR := $(BUILD)/single/synth
+
+single-synth: $(SINGLE_SYNTH_DIR)/meander.v
+
+# The synthesis call below names the same netlist as its own target, so the
+# rule stands only outside that call.
+ifneq ($(SYNTH_DIR),$(SINGLE_SYNTH_DIR))
+$(SINGLE_SYNTH_DIR)/meander.v: $(SINGLE_DESIGN)
+	$(MAKE) synth SYNTH_DIR=$(SINGLE_SYNTH_DIR) RTL="$(SINGLE_RTL)" NUM_ENGINES=1
+endif
+
+single-cells: single-synth
+	$(MAKE) --no-print-directory cells SYNTH_DIR=$(SINGLE_SYNTH_DIR) RTL="$(SINGLE_RTL)" NUM_ENGINES=1
+
+single-model: $(SINGLE_DESIGN)
+	cd $(SINGLE_SRC) && python3 model/test_model.py
+
+# The simulator gets the derivative's engine count as a define, for the RTL
+# and for the bench.
+SINGLE_CHECK_DEFINES := $(addprefix +define+,$(SINGLE_DEFINES))
+
+.PHONY: single-bench-bad
+
+# The derivative's late_change run must fail on revision 1's RTL at one
+# engine, whose compare takes a floor written in mid-sub-sweep at once
+single-bench-bad: $(SINGLE_DESIGN)
+	! $(MAKE) --no-print-directory four-state-bench BENCH_DIR=$(BUILD)/single/bench_bad \
+	    FOUR_STATE_RTL="$(ECO_RTL)" FOUR_STATE_BENCH=$(SINGLE_SRC)/tb/meander_tb.sv \
+	    FOUR_STATE_DESIGN=$(SINGLE_DESIGN) CHECK_DEFINES="$(SINGLE_CHECK_DEFINES)" bench_runs=late_change
+	grep -q 'copied at its bin-0 edge' $(BUILD)/single/bench_bad/late_change.log
+
 # Unit testbenches
 UNIT_BENCHES := $(notdir $(basename $(wildcard tests/units/*_tb.sv)))
 UNIT_DIR := $(BUILD)/units

@@ -5,6 +5,10 @@ CHECKS_RESULTS ?= $(BUILD)/flow/results/ihp-sg13g2/meander/base
 CHAINS ?= $(CHECKS_RESULTS)/scan_chains.tsv
 POWER_LIMIT_PCT ?= 15
 
+# Defines for the simulator, such as the derivative's engine count, go at
+# the head of each file list
+CHECK_DEFINES ?=
+
 # Kit models and Liberty
 check_kit = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 check_srams = RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \
@@ -47,7 +51,7 @@ four_state_sim = $(if $(NETLIST),check_sim_netlist,check_sim)
 
 four-state:
 	mkdir -p $(FOUR_STATE_DIR)
-	printf '%s\n' $(check_models) $(or $(NETLIST),$(FOUR_STATE_RTL)) tests/four_state/reset_tb.sv \
+	printf '%s\n' $(CHECK_DEFINES) $(check_models) $(or $(NETLIST),$(FOUR_STATE_RTL)) tests/four_state/reset_tb.sv \
 	    >$(FOUR_STATE_DIR)/files.f
 	$(call $(four_state_sim),$(FOUR_STATE_DIR)/files.f,reset_tb) 2>&1 | tee $(FOUR_STATE_DIR)/reset.log
 	grep -q '^FOUR-STATE PASS' $(FOUR_STATE_DIR)/reset.log
@@ -76,7 +80,7 @@ four-state-bench:
 	mkdir -p $(BENCH_DIR)/start
 	ln -sfn $(abspath $(BUILD)) $(BENCH_DIR)/start/build
 	ln -sfn $(CURDIR)/tests $(BENCH_DIR)/start/tests
-	printf '%s\n' $(check_models) $(abspath $(FOUR_STATE_RTL) $(FOUR_STATE_BENCH)) >$(BENCH_DIR)/files.f
+	printf '%s\n' $(CHECK_DEFINES) $(check_models) $(abspath $(FOUR_STATE_RTL) $(FOUR_STATE_BENCH)) >$(BENCH_DIR)/files.f
 	for run in $(bench_runs); do \
 	    status=0; \
 	    (cd $(BENCH_DIR)/start && \
@@ -131,7 +135,7 @@ idle-power: idle-power-activity
 idle-power-activity:
 	mkdir -p $(POWER_DIR)
 	rm -f $(POWER_DIR)/*.saif $(POWER_DIR)/windows.sh
-	printf '%s\n' $(check_models) $(POWER_NETLIST) $(POWER_BENCH) >$(POWER_DIR)/files.f
+	printf '%s\n' $(CHECK_DEFINES) $(check_models) $(POWER_NETLIST) $(POWER_BENCH) >$(POWER_DIR)/files.f
 	$(call check_sim_netlist,$(POWER_DIR)/files.f,meander_tb) +test=workload >$(POWER_DIR)/workload.log 2>&1
 	python3 scripts/idle_power.py windows $(POWER_DIR)/workload.log $(POWER_DIR)/windows.sh
 	. $(POWER_DIR)/windows.sh && \
