@@ -325,7 +325,7 @@ SINGLE_DESIGN := $(BUILD)/single/design.json
 SINGLE_DEFINES := MEANDER_NUM_ENGINES=1
 SINGLE_INPUTS := $(REV2_DESIGN) $(wildcard single/*.patch) scripts/eco_design.py
 
-.PHONY: single-sources single-synth single-cells single-model
+.PHONY: single-sources single-synth single-cells single-model single-equiv
 
 single-sources: $(SINGLE_DESIGN)
 
@@ -357,11 +357,22 @@ single-cells: single-synth
 single-model: $(SINGLE_DESIGN)
 	cd $(SINGLE_SRC) && python3 model/test_model.py
 
-# The simulator gets the derivative's engine count as a define, for the RTL
-# and for the bench.
+single-equiv: single-synth $(single_results)/6_final.def
+	$(MAKE) equiv SYNTH_DIR=$(SINGLE_SYNTH_DIR) RTL="$(SINGLE_RTL)" NUM_ENGINES=1 EQUIV_DIR=single/equiv \
+	    EQUIV_NETLIST=$(single_results)/6_final.v EQUIV_SCAN=1
+
+# The project's own checks on the derivative's layout. The simulator gets the
+# engine count as a define, for the RTL and for the bench.
 SINGLE_CHECK_DEFINES := $(addprefix +define+,$(SINGLE_DEFINES))
 
-.PHONY: single-bench-bad
+.PHONY: single-checks single-bench-bad
+
+single-checks: $(SINGLE_DESIGN)
+	$(MAKE) -k $(filter-out check-floorplan,$(SIGNOFF_OWN_CHECKS)) single-check-floorplan \
+	    CHECK_RESULTS=$(single_results) CHECKS_RESULTS=$(single_results) \
+	    CHECKS_DIR=$(BUILD)/single/checks FINAL_NETLIST=$(single_results)/6_final.v \
+	    FOUR_STATE_RTL="$(SINGLE_RTL)" FOUR_STATE_DESIGN=$(SINGLE_DESIGN) \
+	    POWER_BENCH=$(SINGLE_SRC)/tb/meander_tb.sv CHECK_DEFINES="$(SINGLE_CHECK_DEFINES)"
 
 # The derivative's late_change run must fail on revision 1's RTL at one
 # engine, whose compare takes a floor written in mid-sub-sweep at once

@@ -73,15 +73,17 @@ layout: gds
 $(flow_results)/%.def: $(flow_results)/%.odb
 	ODB_FILE=$< DEF_FILE=$@ $(OPENROAD_EXE) -no_init -exit $(FLOW_HOME)/scripts/write_def.tcl
 
-# The checks read the base layout unless CHECK_RESULTS names another
+# The checks read the base layout and settings unless CHECK_RESULTS and
+# CHECK_FLOW_CONFIG name others
 CHECK_RESULTS ?= $(flow_results)
+CHECK_FLOW_CONFIG ?= flow/config.mk
 FLOORPLAN_DEFS ?= $(CHECK_RESULTS)/2_floorplan.def $(CHECK_RESULTS)/3_place.def
 
 check-floorplan: $(FLOORPLAN_DEFS)
 	for def in $^; do \
 	    DEF_FILE=$$def \
 	    SCAN_CHAINS_FILE=$(CHECK_RESULTS)/scan_chains.tsv \
-	    FLOW_CONFIG=flow/config.mk \
+	    FLOW_CONFIG="$(CHECK_FLOW_CONFIG)" \
 	    LEF_FILES="$(flow_lefs)" \
 	    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl || exit 1; \
 	done
@@ -250,3 +252,90 @@ rev2-spares: $(eco_results)/6_final.def $(rev2_results)/6_final.def
 	    EDIT_RECORD=$(FLOW_BUILD)/reports/ihp-sg13g2/meander/rev2/rev2_edit.tsv \
 	    $(OPENROAD_EXE) -no_init -exit scripts/spare_count.tcl >$(FLOW_BUILD)/rev2_spares.txt
 	cat $(FLOW_BUILD)/rev1_spares.txt $(FLOW_BUILD)/rev2_spares.txt
+
+# Single-engine derivative
+# A flow variant of its own, from its own netlist, with the base's settings
+# but for the outline, the pins and the macro rows (flow/single/)
+SINGLE_NETLIST ?= build/single/synth/meander.v
+single_flow = $(FLOW_BUILD)/%s/ihp-sg13g2/meander/single
+single_results = $(CURDIR)/$(FLOW_BUILD)/results/ihp-sg13g2/meander/single
+single_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/single/config.mk \
+    WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
+    FLOW_VARIANT=single \
+    FLOW_NETLIST=$(abspath $(SINGLE_NETLIST)) \
+    FLOW_SDC=$(abspath $(FLOW_SDC)) \
+    NUM_CORES=$(FLOW_THREADS) \
+    OPENROAD_EXE=$(OPENROAD_EXE) \
+    $(FLOW_TOOL_SETTINGS) \
+    -o $(single_results)/1_2_yosys.v \
+    -o $(single_results)/1_2_yosys.sdc
+
+.PHONY: single-floorplan single-place single-cts single-route single-final single-layout single-density \
+    single-check-floorplan single-check-floorplan-bad single-floorplan-image single-layout-image
+
+$(single_results)/1_2_yosys.v: $(SINGLE_NETLIST) $(FLOW_SDC) flow/config.mk $(wildcard flow/*.tcl flow/single/*) \
+        tools/tools.mk
+	rm -rf $(foreach kind,results logs reports objects,$(subst %s,$(kind),$(single_flow)))
+	mkdir -p $(single_results)
+	cp $(SINGLE_NETLIST) $@
+	cp $(FLOW_SDC) $(single_results)/1_2_yosys.sdc
+
+single-floorplan: $(single_results)/1_2_yosys.v
+	$(single_make) floorplan
+
+single-place: single-floorplan
+	$(single_make) place
+
+single-cts: single-place
+	$(single_make) cts
+
+single-route: single-cts
+	$(single_make) route
+
+single-final: single-route
+	$(single_make) $(single_results)/6_final.def $(single_results)/6_final.sdc
+
+single-layout: single-final
+	$(single_make) gds
+
+$(single_results)/%.def: $(single_results)/%.odb
+	ODB_FILE=$< DEF_FILE=$@ $(OPENROAD_EXE) -no_init -exit $(FLOW_HOME)/scripts/write_def.tcl
+
+# Density of each unit's region, the channels and both halves, on the
+# derivative's placed layout
+single-density: $(single_results)/3_place.def
+	DEF_FILE=$< LEF_FILES="$(flow_lefs)" $(OPENROAD) -no_init -exit scripts/density_report.tcl
+
+single-floorplan-image: $(single_results)/3_place.def
+	DEF_FILE=$< SVG_FILE=$(FLOW_BUILD)/meander_single_place.svg LEF_FILES="$(flow_lefs)" \
+	    $(OPENROAD) -no_init -exit scripts/floorplan_svg.tcl
+	convert $(FLOW_BUILD)/meander_single_place.svg -resize 900x -colors 64 runs/single_floorplan.png
+
+single-layout-image: $(single_results)/6_final.def
+	printf '%s\n' \
+	    'foreach lef {$(flow_lefs)} { read_lef $$lef }' \
+	    'read_def $<' \
+	    'save_image -width 900 $(CURDIR)/$(FLOW_BUILD)/meander_single_final.png' \
+	    >$(FLOW_BUILD)/single_final_image.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(FLOW_BUILD)/single_final_image.tcl
+	convert $(FLOW_BUILD)/meander_single_final.png -resize 700x -colors 128 runs/single_layout.png
+
+# The derivative's floorplan check, on its own settings and layout
+single_floorplan_check = DEF_FILE=$(1) \
+    SCAN_CHAINS_FILE=$(single_results)/scan_chains.tsv \
+    FLOW_CONFIG="flow/config.mk flow/single/config.mk" \
+    LEF_FILES="$(flow_lefs)" \
+    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+single-check-floorplan: $(single_results)/2_floorplan.def $(single_results)/3_place.def
+	for def in $^; do \
+	    $(call single_floorplan_check,$$def) || exit 1; \
+	done
+
+# The check must fail on a derivative whose third delay line is turned a quarter
+single-check-floorplan-bad: $(single_results)/3_place.def
+	python3 tests/cases/floorplan_bad/rotate_macro.py $< $(FLOW_BUILD)/single_floorplan_bad.def \
+	    u_engine0.u_fft.u_delay64.u_macro
+	! $(call single_floorplan_check,$(FLOW_BUILD)/single_floorplan_bad.def) | tee $(FLOW_BUILD)/single_floorplan_bad.log
+	grep -q '^FAIL u_engine0.u_fft.u_delay64.u_macro is R[0-9]*, not R0 or MX' $(FLOW_BUILD)/single_floorplan_bad.log

@@ -230,10 +230,16 @@ proc place_spares {prefix masters flop_clocks centre_x centre_y row_width} {
     }
 
     # The group takes the first place that fits, from the point outwards by
-    # rows and then by 12 um steps sideways.
+    # rows and then by 12 um steps sideways. A write path beside a macro can
+    # have its centre in the halo, so the search reaches 24 rows, more than
+    # a halo, each way.
     set core [$block getCoreArea]
     set rows [core_rows]
-    foreach step {0 -1 1 -2 2 -3 3 -4 4 -5 5 -6 6 -7 7 -8 8} {
+    set steps 0
+    for {set step 1} {$step <= 24} {incr step} {
+        lappend steps -$step $step
+    }
+    foreach step $steps {
         foreach shift {0 -1 1 -2 2} {
             set first_row [expr {($centre_y - [$core yMin]) / $row_height - [llength $lines] / 2 + $step}]
             set x_start [expr {[$core xMin] + (($centre_x + $shift * 12000 - $row_width / 2 - [$core xMin]) / $site_width) * $site_width}]

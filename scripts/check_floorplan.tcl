@@ -14,14 +14,18 @@ proc fail {message} {
 }
 
 # Flow settings
+# FLOW_CONFIG may name several files, a variant's after the base's, and a
+# later setting replaces an earlier one.
 set settings [dict create]
-set config [open $::env(FLOW_CONFIG)]
-while {[gets $config line] >= 0} {
-    if {[regexp {^export\s+(\w+)\s*:?=\s*(.*?)\s*$} $line -> name value]} {
-        dict set settings $name $value
+foreach file $::env(FLOW_CONFIG) {
+    set config [open $file]
+    while {[gets $config line] >= 0} {
+        if {[regexp {^export\s+(\w+)\s*:?=\s*(.*?)\s*$} $line -> name value]} {
+            dict set settings $name $value
+        }
     }
+    close $config
 }
-close $config
 set halo [expr {round([lindex [dict get $settings MACRO_PLACE_HALO] 0] * $dbu)}]
 
 # Routing layers
@@ -70,11 +74,19 @@ foreach {name box} [list DIE_AREA $die CORE_AREA $core] {
 }
 
 # Pins
-# Every signal pin keeps the layer, centre and size of the pin table.
-set footprint [string map [list {$(FLOW_DIR)} [file dirname $::env(FLOW_CONFIG)]] [dict get $settings PIN_FOOTPRINT]]
-set table [open $footprint]
+# Every signal pin keeps the layer, centre and size of the pin table. A
+# variant without a table places its pins by edge, which the placed layout's
+# check of pin edges covers.
+set footprint [string map [list {$(FLOW_DIR)} [file dirname [lindex $::env(FLOW_CONFIG) 0]]] \
+    [dict get $settings PIN_FOOTPRINT]]
+if {$footprint eq ""} {
+    puts "Pins: no pin table, placed by edge"
+    set table ""
+} else {
+    set table [open $footprint]
+}
 set listed 0
-while {[gets $table line] >= 0} {
+while {$table ne "" && [gets $table line] >= 0} {
     if {[string match "#*" $line] || [string match "pin\t*" $line]} {
         continue
     }
@@ -99,14 +111,16 @@ while {[gets $table line] >= 0} {
         fail "pin $name is at {$actual}, not {$layer $x $y $width $height}"
     }
 }
-close $table
+if {$table ne ""} {
+    close $table
+}
 set signal_ports 0
 foreach port [$block getBTerms] {
     if {[$port getSigType] ni {POWER GROUND}} {
         incr signal_ports
     }
 }
-if {$listed != $signal_ports} {
+if {$table ne "" && $listed != $signal_ports} {
     fail "the pin table lists $listed pins, the layout has $signal_ports"
 }
 

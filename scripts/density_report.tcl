@@ -133,4 +133,18 @@ foreach {label box} $channels {
     }
     report_region $label [lsort -unique $indices]
 }
+# Halves of the core, by the centre of each bin
+set south_bins {}
+set north_bins {}
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+foreach index [array names free] {
+    set centre [expr {[$core yMin] + ($index / $columns) * $bin + $bin / 2}]
+    if {$centre < $middle} {
+        lappend south_bins $index
+    } else {
+        lappend north_bins $index
+    }
+}
+report_region "south half" $south_bins
+report_region "north half" $north_bins
 report_region "whole core" [array names free]

@@ -1,6 +1,6 @@
 # Meander-OFDR single-engine derivative: revision 2's function at one engine,
 # on an outline and floorplan of its own
-include = ["signoff/meander_single.limits.toml", "signoff/meander_common.toml"]
+include = ["signoff/meander_single.limits.toml", "signoff/meander_common.toml", "signoff/meander_single_power.toml"]
 design = "build/single/design.json"
 
 [files]

@@ -1,0 +1,27 @@
+# Layout flow settings for meander_single, the one-engine derivative
+# The base's settings hold, apart from the outline, the pins and the macro
+# rows below.
+
+include $(dir $(DESIGN_CONFIG))../config.mk
+
+export FLOW_DIR := $(patsubst %/,%,$(dir $(DESIGN_CONFIG)))/..
+export SINGLE_DIR := $(patsubst %/,%,$(dir $(DESIGN_CONFIG)))
+
+# Floorplan
+# The outline was sized from the first one-engine netlist at 63% with every
+# flop counted as its scan twin: 3,776 sites by 320 rows (doc/floorplan.rst).
+export DIE_AREA = 0 0 1832.64 1232.28
+export CORE_AREA = 10.08 11.34 1822.56 1220.94
+export UTILIZATION_TARGET = 63
+export POST_FLOORPLAN_TCL = $(SINGLE_DIR)/floorplan.tcl
+
+# Pins are placed by interface and edge after the first placement, so the
+# base's pin table is not used.
+export FOOTPRINT_TCL =
+export PIN_FOOTPRINT =
+export IO_CONSTRAINTS = $(SINGLE_DIR)/pins.tcl
+
+# Placement
+# The revision ties take free sites beside their gates before the flow's
+# legalization (flow/single/ties.tcl).
+export PRE_DETAIL_PLACE_TCL = $(SINGLE_DIR)/ties.tcl
