@@ -339,3 +339,40 @@ single-check-floorplan-bad: $(single_results)/3_place.def
 	    u_engine0.u_fft.u_delay64.u_macro
 	! $(call single_floorplan_check,$(FLOW_BUILD)/single_floorplan_bad.def) | tee $(FLOW_BUILD)/single_floorplan_bad.log
 	grep -q '^FAIL u_engine0.u_fft.u_delay64.u_macro is R[0-9]*, not R0 or MX' $(FLOW_BUILD)/single_floorplan_bad.log
+
+# Release 1.2
+# The three released layouts are compared with digests of every component
+# and GDS layer, taken from a rebuild of release 1.2's commit. The list of
+# revisions that differ goes to a file, which CI reads.
+RELEASE_DIR := $(FLOW_BUILD)/release_1_2
+release_layouts = base:$(flow_results) eco:$(eco_results) rev2:$(rev2_results)
+
+.PHONY: release-digests release-digests-check release-digests-bad
+
+release-digests: $(flow_results)/6_final.gds $(flow_results)/6_final.def $(eco_results)/6_final.gds \
+        $(eco_results)/6_final.def $(rev2_results)/6_final.gds $(rev2_results)/6_final.def
+	mkdir -p $(RELEASE_DIR)
+	rm -f $(RELEASE_DIR)/differ
+	touch $(RELEASE_DIR)/differ
+	for layout in $(release_layouts); do \
+	    name=$${layout%%:*}; \
+	    results=$${layout#*:}; \
+	    if python3 scripts/base_layers.py check-all flow/release_1_2/$$name.digest \
+	        $$results/6_final.gds $$results/6_final.def >$(RELEASE_DIR)/$$name.log 2>&1; then \
+	        echo "release 1.2 $$name layout: equal to its digest"; \
+	    else \
+	        echo "release 1.2 $$name layout: DIFFERS from its digest, see $(RELEASE_DIR)/$$name.log"; \
+	        echo $$name >>$(RELEASE_DIR)/differ; \
+	    fi; \
+	done
+
+# Fails unless all three layouts equal their digests
+release-digests-check: release-digests
+	test ! -s $(RELEASE_DIR)/differ
+
+# The comparison must fail on a base layout whose first filler cell moved by a site
+release-digests-bad: $(flow_results)/6_final.gds $(flow_results)/6_final.def
+	python3 tests/cases/base_bad/move_filler.py $(flow_results)/6_final.def $(FLOW_BUILD)/release_base_bad.def
+	! python3 scripts/base_layers.py check-all flow/release_1_2/base.digest $(flow_results)/6_final.gds \
+	    $(FLOW_BUILD)/release_base_bad.def >$(FLOW_BUILD)/release_base_bad.log
+	grep -q '^LAYOUT FAIL' $(FLOW_BUILD)/release_base_bad.log

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Digests of a layout's base layers, and the mask list of two revisions."""
+"""Digests of a layout's base layers or of all its layers, and the mask list of two revisions."""
 
 import hashlib
 import os
@@ -11,9 +11,11 @@ from pathlib import Path
 import klayout.db as db
 
 USAGE = """usage:
-  base_layers.py digest GDS DEF        components and base GDS layers of a layout
-  base_layers.py check DIGEST GDS DEF  compare a layout with a committed digest
-  base_layers.py masks OLD NEW         changed and unchanged GDS layers of two revisions"""
+  base_layers.py digest GDS DEF            components and base GDS layers of a layout
+  base_layers.py check DIGEST GDS DEF      compare a layout with a committed digest
+  base_layers.py digest-all GDS DEF        components and every GDS layer of a layout
+  base_layers.py check-all DIGEST GDS DEF  compare a layout with a committed digest of every layer
+  base_layers.py masks OLD NEW             changed and unchanged GDS layers of two revisions"""
 
 # Metal and via layers of the kit, by GDS layer number. Every other layer is
 # a base layer: wells, active, poly, implants, contacts and markers.
@@ -75,12 +77,12 @@ def component_hash(def_path):
     return len(lines), hashlib.sha256("\n".join(sorted(lines)).encode()).hexdigest()
 
 
-def digest_lines(gds, def_path):
+def digest_lines(gds, def_path, every_layer=False):
     names = layer_names()
     count, components = component_hash(def_path)
     lines = [f"components {count} {components}"]
     for (layer, datatype), value in sorted(layer_hashes(gds).items()):
-        if layer not in INTERCONNECT:
+        if every_layer or layer not in INTERCONNECT:
             name = names.get((layer, datatype), "unnamed")
             lines.append(f"layer {layer}/{datatype} {name} {value}")
     return lines
@@ -90,20 +92,23 @@ def main():
     if len(sys.argv) < 2:
         raise SystemExit(USAGE)
     command = sys.argv[1]
-    if command == "digest" and len(sys.argv) == 4:
-        for line in digest_lines(sys.argv[2], sys.argv[3]):
+    every_layer = command.endswith("-all")
+    label = "LAYOUT" if every_layer else "BASE LAYERS"
+    kind = "layers" if every_layer else "base layers"
+    if command in ("digest", "digest-all") and len(sys.argv) == 4:
+        for line in digest_lines(sys.argv[2], sys.argv[3], every_layer):
             print(line)
-    elif command == "check" and len(sys.argv) == 5:
+    elif command in ("check", "check-all") and len(sys.argv) == 5:
         committed = [line for line in Path(sys.argv[2]).read_text().splitlines()
                      if line and not line.startswith("#")]
-        built = digest_lines(sys.argv[3], sys.argv[4])
+        built = digest_lines(sys.argv[3], sys.argv[4], every_layer)
         differ = sorted(set(committed) ^ set(built))
         for line in differ:
             print(("committed: " if line in committed else "built:     ") + line)
         if not committed or differ:
-            print("BASE LAYERS FAIL: the layout differs from the committed digest")
+            print(f"{label} FAIL: the layout differs from the committed digest")
             sys.exit(1)
-        print(f"BASE LAYERS PASS: components and {len(built) - 1} base layers as committed")
+        print(f"{label} PASS: components and {len(built) - 1} {kind} as committed")
     elif command == "masks" and len(sys.argv) == 4:
         names = layer_names()
         old = layer_hashes(sys.argv[2])
