@@ -52,9 +52,10 @@ equiv: $(SYNTH_NETLIST)
 	$(run_equiv)
 
 # Continuous integration
-# The base revision's function checks, flow, early and layout checks and
-# equivalence, then the same for the late change and for revision 2, with
-# revision 1's base layers held to their digest and revision 2's mask list
+# The base revision's function checks, the three released layouts held to
+# release 1.2's digests, revision 1's base layers to release 1.1's and
+# revision 2's mask list, and the derivative's flow, early and layout
+# checks. Every level's bench and equivalence proof run on each landing.
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 
 # On the routed layout: unconstrained endpoints, constraints that match
@@ -66,15 +67,20 @@ CI_LAYOUT_CHECKS ?= slack,constrained,sdc,exceptions,macros,grid,routing
 CI_FUNCTION_CORES ?= $(shell echo $$(( ($$(nproc) + 1) / 2 )))
 CI_LOG := $(BUILD)/ci
 
-# The three layouts are built one after the other, since the late change
-# and revision 2 are edits of the routed layout before them. Their checks
-# and equivalence then run side by side, on a third of the cores each.
-CI_LAYOUT_CORES ?= $(shell echo $$(( $$(nproc) / 3 > 0 ? $$(nproc) / 3 : 1 )))
+# The three released layouts are built one after the other, since the late
+# change and revision 2 are edits of the routed layout before them, and the
+# derivative's beside them. The four sets of checks then run side by side,
+# on a quarter of the cores each. A released layout that equals its digest
+# is release 1.2's, whose layout checks passed in its sign-off run, so only
+# one that differs is checked again.
+CI_LAYOUT_CORES ?= $(shell echo $$(( $$(nproc) / 4 > 0 ? $$(nproc) / 4 : 1 )))
+ci_differs = grep -qx $(1) $(RELEASE_DIR)/differ
 
-.PHONY: ci ci-function ci-layouts ci-base-checks ci-eco-checks ci-rev2-checks
+.PHONY: ci ci-function ci-layouts ci-released-layouts ci-single-layout ci-base-checks ci-eco-checks \
+    ci-rev2-checks ci-single-checks
 
 ci:
-	$(MAKE) eco-sources rev2-sources
+	$(MAKE) eco-sources rev2-sources single-sources
 	mkdir -p $(CI_LOG)
 	started=$$(date +%s); \
 	$(MAKE) ci-function >$(CI_LOG)/function.log 2>&1 & \
@@ -89,64 +95,128 @@ ci:
 
 ci-function:
 	python3 model/test_model.py
+	$(MAKE) single-model
 	$(MAKE) four-state four-state-bench
 	signoff run signoff/meander.toml -j $(CI_FUNCTION_CORES) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci_function
-	$(MAKE) eco-units eco-units-bad rev2-units rev2-units-bad rev2-bench-bad
+	$(MAKE) eco-units eco-units-bad rev2-units rev2-units-bad rev2-bench-bad single-bench-bad
 
 ci-layouts:
-	$(MAKE) synth
+	$(MAKE) synth single-synth
+	$(MAKE) -j 2 --output-sync=target ci-released-layouts ci-single-layout
+	$(MAKE) release-digests release-digests-bad
+	$(MAKE) -j 4 --output-sync=target ci-base-checks ci-eco-checks ci-rev2-checks ci-single-checks
+
+ci-released-layouts:
 	$(if $(FLOW_CI_TARGET),$(MAKE) $(FLOW_CI_TARGET))
 	$(MAKE) eco-layout eco-synth
 	$(MAKE) rev1-base-check rev1-base-check-bad rev2-layout rev2-synth
 	$(MAKE) rev2-masks rev2-masks-bad
-	$(MAKE) -j 3 --output-sync=target ci-base-checks ci-eco-checks ci-rev2-checks
+
+ci-single-layout:
+	$(MAKE) single-layout single-check-floorplan single-check-floorplan-bad
 
 ci-base-checks:
 	signoff run signoff/meander.toml -j $(CI_LAYOUT_CORES) --early $(EARLY_INPUT) --out $(BUILD)/signoff/ci_early
-	$(if $(FLOW_CI_TARGET),signoff run signoff/meander.toml -j $(CI_LAYOUT_CORES) --only $(CI_LAYOUT_CHECKS) \
-	    --out $(BUILD)/signoff/ci_layout)
+	if $(call ci_differs,base); then \
+	    echo "CI: the base layout differs from release 1.2, so its layout checks run"; \
+	    signoff run signoff/meander.toml -j $(CI_LAYOUT_CORES) --only $(CI_LAYOUT_CHECKS) \
+	        --out $(BUILD)/signoff/ci_layout; \
+	else \
+	    echo "CI: the base layout equals release 1.2's digest, so its layout checks are not run again"; \
+	fi
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_NETLIST) EQUIV_SCAN=$(if $(filter $(SYNTH_NETLIST),$(FINAL_NETLIST)),0,1)
 
 ci-eco-checks:
 	signoff run signoff/meander_eco.toml -j $(CI_LAYOUT_CORES) --only design,bench --out $(BUILD)/signoff/ci_eco_function
-	signoff run signoff/meander_eco.toml -j $(CI_LAYOUT_CORES) --only $(CI_LAYOUT_CHECKS),frozen \
-	    --out $(BUILD)/signoff/ci_eco_layout
+	if $(call ci_differs,eco); then \
+	    echo "CI: revision 1's layout differs from release 1.2, so its layout checks run"; \
+	    signoff run signoff/meander_eco.toml -j $(CI_LAYOUT_CORES) --only $(CI_LAYOUT_CHECKS),frozen \
+	        --out $(BUILD)/signoff/ci_eco_layout; \
+	else \
+	    echo "CI: revision 1's layout equals release 1.2's digest, so its layout checks are not run again"; \
+	fi
 	$(MAKE) eco-equiv
 
 ci-rev2-checks:
 	signoff run signoff/meander_rev2.toml -j $(CI_LAYOUT_CORES) --only design,bench --out $(BUILD)/signoff/ci_rev2_function
-	signoff run signoff/meander_rev2.toml -j $(CI_LAYOUT_CORES) --only $(CI_LAYOUT_CHECKS),frozen \
-	    --out $(BUILD)/signoff/ci_rev2_layout
+	if $(call ci_differs,rev2); then \
+	    echo "CI: revision 2's layout differs from release 1.2, so its layout checks run"; \
+	    signoff run signoff/meander_rev2.toml -j $(CI_LAYOUT_CORES) --only $(CI_LAYOUT_CHECKS),frozen \
+	        --out $(BUILD)/signoff/ci_rev2_layout; \
+	else \
+	    echo "CI: revision 2's layout equals release 1.2's digest, so its layout checks are not run again"; \
+	fi
 	$(MAKE) rev2-equiv
 
+ci-single-checks:
+	signoff run signoff/meander_single.toml -j $(CI_LAYOUT_CORES) --only design,bench \
+	    --out $(BUILD)/signoff/ci_single_function
+	signoff run signoff/meander_single.toml -j $(CI_LAYOUT_CORES) --early $(single_results)/3_place.def \
+	    --out $(BUILD)/signoff/ci_single_early
+	signoff run signoff/meander_single.toml -j $(CI_LAYOUT_CORES) --only $(CI_LAYOUT_CHECKS) \
+	    --out $(BUILD)/signoff/ci_single_layout
+	$(MAKE) single-equiv
+
 # Sign-off
-# Rebuilds the three revisions' layouts from the netlist, runs the whole
-# sign-off command on each, then the project's own checks on each layout.
+# Rebuilds the three revisions' layouts and the derivative's from the
+# netlists, runs the whole sign-off command on each, compares the released
+# layouts with release 1.2's digests, then runs the project's own checks on
+# each layout.
 SIGNOFF_OWN_CHECKS ?= check-floorplan check-clock-tree scan-shift four-state four-state-netlist four-state-bench idle-power
 
-.PHONY: signoff signoff-runs signoff-run signoff-eco-run signoff-rev2-run four-state-netlist
+.PHONY: signoff signoff-runs signoff-lane-1 signoff-lane-2 signoff-run signoff-eco-run signoff-rev2-run \
+    signoff-single-run four-state-netlist
 
-# The three revisions are judged side by side on a third of the cores each,
-# because the kit's extra DRC decks keep single cores busy for an hour. Each
-# run starts SIGNOFF_STAGGER seconds after the one before, and only once
-# SIGNOFF_FREE_GB of memory is free, so that the memory peaks of their
+# The four runs go in two lanes side by side, on half of the cores each,
+# because the kit's extra DRC decks keep single cores busy for an hour.
+# The order follows the measured times. The base took 78 minutes alone in
+# R15, and the three released revisions 182 to 194 minutes each on five
+# cores, three side by side, in R18. The derivative has the smallest layout,
+# so it follows the base in the first lane, and revision 1 follows revision
+# 2 in the second. The second lane
+# starts SIGNOFF_STAGGER seconds after the first, and a lane's second run
+# waits until SIGNOFF_FREE_GB of memory is free, so that the memory peaks of
 # layout and LVS checks do not meet. Memory in use is logged every 30
 # seconds, and every own check runs even when a sign-off run fails.
 # SIGNOFF_FLAGS can add --release or --record.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CORES ?= $(shell echo $$(( $$(nproc) / 3 )))
+SIGNOFF_CORES ?= $(shell echo $$(( $$(nproc) / 2 )))
 SIGNOFF_STAGGER ?= 600
 SIGNOFF_FREE_GB ?= 24
 SIGNOFF_LOG := $(BUILD)/signoff/runs
+SIGNOFF_LANE_1 ?= signoff-run signoff-single-run
+SIGNOFF_LANE_2 ?= signoff-rev2-run signoff-eco-run
 
 signoff:
-	$(MAKE) layout
+	$(MAKE) layout single-layout
 	$(MAKE) eco-layout eco-synth
-	$(MAKE) rev1-base-check rev2-layout rev2-synth rev2-masks
+	$(MAKE) rev1-base-check rev2-layout rev2-synth rev2-masks single-synth
 	status=0; \
 	$(MAKE) signoff-runs || status=1; \
-	$(MAKE) -k $(SIGNOFF_OWN_CHECKS) eco-checks rev2-checks || status=1; \
+	$(MAKE) release-digests-check || status=1; \
+	$(MAKE) -k $(SIGNOFF_OWN_CHECKS) eco-checks rev2-checks single-checks || status=1; \
 	exit $$status
+
+# One lane's runs, one after the other; the lane fails if either run fails
+signoff_lane = status=0; \
+    first=1; \
+    for run in $(1); do \
+        if [ $$first = 0 ]; then \
+            while [ $$(free -g | awk '/^Mem/ {print $$7}') -lt $(SIGNOFF_FREE_GB) ]; do sleep 30; done; \
+        fi; \
+        first=0; \
+        echo "$$(date +%T) $$run starts"; \
+        $(MAKE) $$run >$(SIGNOFF_LOG)/$$run.log 2>&1 || status=1; \
+        echo "$$(date +%T) $$run ends: $$(tail -n 1 $(SIGNOFF_LOG)/$$run.log)"; \
+    done; \
+    exit $$status
+
+signoff-lane-1:
+	$(call signoff_lane,$(SIGNOFF_LANE_1))
+
+signoff-lane-2:
+	sleep $(SIGNOFF_STAGGER)
+	$(call signoff_lane,$(SIGNOFF_LANE_2))
 
 signoff-runs:
 	mkdir -p $(SIGNOFF_LOG)
@@ -154,19 +224,10 @@ signoff-runs:
 	    >$(SIGNOFF_LOG)/memory.log & \
 	logger=$$!; \
 	started=$$(date +%s); \
-	pids=""; \
-	for run in signoff-run signoff-eco-run signoff-rev2-run; do \
-	    if [ -n "$$pids" ]; then \
-	        sleep $(SIGNOFF_STAGGER); \
-	        while [ $$(free -g | awk '/^Mem/ {print $$7}') -lt $(SIGNOFF_FREE_GB) ]; do sleep 30; done; \
-	    fi; \
-	    $(MAKE) $$run >$(SIGNOFF_LOG)/$$run.log 2>&1 & \
-	    pids="$$pids $$!"; \
-	done; \
 	status=0; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
+	$(MAKE) -k -j 2 signoff-lane-1 signoff-lane-2 || status=1; \
 	kill $$logger; \
-	tail -n 3 $(SIGNOFF_LOG)/signoff-run.log $(SIGNOFF_LOG)/signoff-eco-run.log $(SIGNOFF_LOG)/signoff-rev2-run.log; \
+	for run in $(SIGNOFF_LANE_1) $(SIGNOFF_LANE_2); do tail -n 1 $(SIGNOFF_LOG)/$$run.log; done; \
 	echo "sign-off runs: $$(( ($$(date +%s) - started) / 60 )) min, peak memory in use \
 	    $$(sort -k2 -n $(SIGNOFF_LOG)/memory.log | tail -n 1 | cut -d' ' -f2) MB"; \
 	exit $$status
@@ -179,6 +240,9 @@ signoff-eco-run:
 
 signoff-rev2-run:
 	signoff run signoff/meander_rev2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+signoff-single-run:
+	signoff run signoff/meander_single.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 four-state-netlist:
 	$(MAKE) four-state NETLIST=$(FINAL_NETLIST)
