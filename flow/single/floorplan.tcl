@@ -115,13 +115,16 @@ place_at $reference [expr {$east - [width_of $reference]}] [expr {$north - [heig
 # Spine, 300 um in from the west edge so that the input FIFO, framer and
 # window fit west of it: the third delay line faces the south lane and the
 # unwrap store, back to back above it, faces the north half. The output
-# FIFO ends the spine's lower row at the east edge, pins north to the
-# packer and the phase stream pins. The lane turns north through the gap
-# between the two parts of the spine.
+# FIFO ends the spine's lower row, pins north to the packer and the phase
+# stream pins. The lane turns north through the gap between the two parts
+# of the spine.
+# The FIFO stands one halo short of the east edge. Flush with it, the CORDIC
+# wires that pass its east end had only the die's 10 um margin, and 19
+# gcell edges there were over capacity at global route.
 set spine_x [expr {$west + 300 * $dbu}]
 place_at $delay64 $spine_x [expr {$middle - [height_of $delay64]}] R0
 place_at $store $spine_x $middle MX
-place_at $fifo [expr {$east - [width_of $fifo]}] [expr {$middle - [height_of $fifo]}] MX
+place_at $fifo [expr {$east - $halo - [width_of $fifo]}] [expr {$middle - [height_of $fifo]}] MX
 
 # Keep-outs
 # Each macro gets a hard blockage as its halo, clipped to the core.
