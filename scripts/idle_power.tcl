@@ -29,7 +29,9 @@ if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
 }
 
 # The activity run stops at the window's end, so a file that covers less
-# than the window means that the bench ended early.
+# than the window means that the bench ended early. The file's duration
+# ends at its last change, which can lie up to half a clock period (3.85 ns
+# of core_clk, 4 ns of adc_clk) before the end of the window.
 proc saif_duration_ns {path} {
     set channel [open $path]
     set header [read $channel 4096]
@@ -44,7 +46,7 @@ proc saif_duration_ns {path} {
 # report_power's JSON gives the groups, and macros are left out of the sum.
 proc cell_power_mw {saif window_ns} {
     set duration_ns [saif_duration_ns $saif]
-    if {abs($duration_ns - $window_ns) > 1.0} {
+    if {$duration_ns > $window_ns + 1.0 || $duration_ns < $window_ns - 4.0} {
         puts [format "idle power: %s covers %.1f ns of a %.1f ns window" $saif $duration_ns $window_ns]
         exit 1
     }
