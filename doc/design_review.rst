@@ -455,3 +455,85 @@ before any edit was written. DR-35 to DR-38 are that review's findings.
        and revision 2's build stops when the rebuilt revision 1 differs.
      - ``make rev1-base-check`` in CI and ``make signoff``, and
        ``make rev1-base-check-bad``, which fails on a changed input.
+
+Release 1.3
+-----------
+
+The plan for release 1.3 (the single-engine derivative ``meander_single``)
+was reviewed against the requirements and the landed design before the
+derivative was built. DR-39 to DR-43 are that review's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-39
+     - Sign-off's design description has no parameter key and its bench may
+       not override parameters, so its bench, design and rtl checks would
+       elaborate two engines against a one-engine netlist. CONFIG would
+       read 2 against 1, and the RTL would emit engine 1's seven odd
+       sub-sweeps that the one-engine cases do not hold. A default of 1
+       would change the three released netlists.
+     - high
+     - The engine count comes from the define ``MEANDER_NUM_ENGINES``,
+       which the derivative's design description sets for the RTL and the
+       bench, and which gives 2 where it is undefined.
+     - The derivative's bench, rtl and equivalence checks (R20); the base
+       netlist, the same file as release 1.2's, and the released layouts'
+       digests and equivalence proofs in CI.
+   * - DR-40
+     - With the estimated core, the south half keeps about 0.70 mm2 of rows
+       beside its macros and halos, and the window, FFT, CORDIC, framer and
+       input FIFO need about 0.65 mm2, 93% and more against a placement
+       density of 0.74, while the north half holds 0.10 mm2 of cells.
+       Vertical wiring could cross only the west strip and the gap in the
+       spine.
+     - high
+     - Three macro rows: the first two delay lines on the south edge, the
+       table and the reference store on the north edge, and a spine of the
+       third delay line and the unwrap store, back to back, with the output
+       FIFO at its east end. The FFT's later stages and the CORDIC are left
+       free to take the north-east beside the phase unit. The congestion
+       map of the first layout moved the output FIFO one halo in from the
+       east edge.
+     - The density of each region and the congestion map at placement and
+       global route, in the derivative's first run record (R20): 62.0% in
+       the south half and 61.3% in the north.
+   * - DR-41
+     - Revision 2's floor-edge run aims each write at the next sub-sweep's
+       bin-0 edge, about 266 cycles on. With one engine the processed
+       sub-sweeps' edges are about 532 cycles apart, so no write lands near
+       an edge and the run fails.
+     - medium
+     - The run aims at the next processed sub-sweep, 532 cycles on with one
+       engine, and reports only the engines that are built.
+     - The derivative's ``late_change`` run (R20), and
+       ``make single-bench-bad``, in which that run fails on revision 1's
+       RTL at one engine.
+   * - DR-42
+     - ``meander`` alone took 78 minutes with the extra rules in R15, and
+       R18's 6 h 41 min came from three runs on five cores each and a wait
+       for memory. The derivative's define also touches the base RTL and the
+       bench, which a layout digest does not cover.
+     - medium
+     - ``make signoff`` signs off all four configurations in one call, in
+       two lanes of two runs in an order set from measured times, and runs
+       the comparison of the released layouts with release 1.2's digests
+       and every own check.
+     - Release 1.3's recorded ``make signoff`` run.
+   * - DR-43
+     - A fourth set of checks would take CI from 35.6 to about 45 minutes,
+       with memory near the 48 GB of the machine.
+     - low
+     - CI builds the three released layouts, compares them with release
+       1.2's digests of every component and GDS layer, and runs their layout
+       checks only where a digest differs, printing which. Their benches and
+       equivalence proofs stay, and the derivative's synthesis, layout,
+       floorplan check, early check, bench, layout checks and equivalence
+       join them.
+     - CI's time and peak memory, measured alone in a clean clone (R20).

@@ -192,12 +192,10 @@ The channel is now 260 um.
 One engine
 ~~~~~~~~~~
 
-With ``NUM_ENGINES = 1`` the macros of engine 1 do not exist and are skipped.
-The north lane is then empty, and the unwrap store and output FIFO move to its
-middle. Such a core (1,809 x 1,206 um for the first one-engine netlist) is too
-short for the table, the second delay line and the reference store on one
-edge. The second delay line then starts at the west corner of the south edge,
-and the table moves to the west end of the north edge.
+``flow/floorplan.tcl`` still skips engine 1's macros when they are missing,
+but the single-engine derivative does not use it. Its own floorplan, with
+three macro rows on its own outline, is described at the end of this
+document.
 
 Pins
 ----
@@ -579,3 +577,195 @@ cells in the halo). It then moves the gate pin of revision bit 3 to the tie
 pair of bit 2 with ``tests/cases/floorplan_bad/share_revision_tie.py`` and
 requires the check to fail on bit 3. On the release 1.1 layout it reported
 bit 2 with two pins and bit 3 with none.
+
+Single-engine derivative
+------------------------
+
+``meander_single`` has seven macros (engine 0's table, three delay lines and
+reference store, the unwrap store and the output FIFO) and about half the
+cells of ``meander``. It has an outline, a floorplan, pins, a spare grid and
+revision ties of its own, and it keeps the base's clocks, layers, halos,
+grid rules, scan and repair settings. The flow settings are
+``flow/single/config.mk``, which reads the base's and changes only the
+outline, the pins and the floorplan hook (``flow/single/floorplan.tcl`` and
+``flow/single/pins.tcl``).
+
+Outline
+~~~~~~~
+
+The outline is derived as the base's was, from the first one-engine netlist
+at the floorplan: standard cells at their area with every flop counted as
+its scan twin, and macros at their LEF area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Plan
+     - Measured
+   * - Standard cells, scan flops included
+     - about 0.75 mm2
+     - 0.766 mm2
+   * - Macros
+     - 0.614 mm2
+     - 0.614 mm2
+   * - Core (63%)
+     - 1,810 x 1,207 um
+     - 1,812.48 x 1,209.60 um
+   * - Die
+     -
+     - 1,832.64 x 1,232.28 um (2,258,325.6 um2)
+
+The cells and macros take 1.380 mm2, so the core at 63% is 2.190 mm2, which
+at 3:2 gives 1,812.5 x 1,208.3 um. The width is rounded to 3,776 sites of
+0.48 um and the height to 320 rows of 3.78 um, which leaves 62.94%. The core
+sits 10.08 um in from the die in x and 11.34 um in y, as in the base. The
+die and core are fixed in the flow settings from now on, like the base's,
+and the floorplan check holds the netlist at the floorplan to 63% within a
+point.
+
+Macros
+~~~~~~
+
+The macros add up to 4,617 um of length against a core 1,812 um wide, so
+they stand in three rows: the south edge, the north edge, and a spine of
+two macros back to back on the center line. The placed lower left corners,
+in um from the core origin, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - x
+     - y
+     - Orientation
+     - Pins face
+   * - ``u_engine0/u_fft/u_delay256``
+     - 0
+     - 0
+     - MX
+     - north, into the south lane
+   * - ``u_engine0/u_fft/u_delay128``
+     - 762.7
+     - 0
+     - MX
+     - north, into the south lane
+   * - ``u_engine0/u_fft/u_delay64``
+     - 300
+     - 464.9
+     - R0
+     - south, into the south lane
+   * - ``u_unwrap/u_store``
+     - 300
+     - 604.8
+     - MX
+     - north, to the unwrap
+   * - ``u_packer/u_fifo``
+     - 1,069.4
+     - 464.9
+     - MX
+     - north, to the packer
+   * - ``u_engine0/u_window/u_table``
+     - 0
+     - top edge
+     - R0
+     - south, to the window
+   * - ``u_engine0/u_phase/u_reference``
+     - 1,027.7
+     - top edge
+     - R0
+     - south, to the phase unit
+
+The rules behind them: the first two delay lines stand 60 um apart on the
+south edge, the spine starts 300 um from the west edge, so that the input
+FIFO, framer and window fit west of it beside the ADC pins, the reference
+store ends flush with the east edge, the output FIFO one halo short of it,
+and the table sits in the north-west corner. The lane starts at the middle
+of the west edge and runs east through the south half, past the first
+three delay lines. The later FFT stages, with their flop delay lines and
+twiddle multipliers, and the CORDIC are connected to no macro but the
+reference store, so placement takes them north through the 67 um gap
+between the spine's two parts, into the north-east beside the phase unit.
+The unwrap sits on the store's north face, and the packer above the output
+FIFO at the east end, next to the phase stream pins.
+
+In the first layout the output FIFO ended flush with the east edge. The
+congestion map at global route then showed 19 gcell edges over the
+adjusted capacity in the die's 10 um margin east of the FIFO, each carrying
+CORDIC stage outputs or a scan input from the south-east of the core to the
+north-east. With the FIFO 40 um further west, a routing channel opens east
+of it, one gcell edge stays over by one track (at 662, 302 um, above the
+first delay line), and the wire length at global route falls from 3.05 to
+2.99 m.
+
+Left in the south half, the window, FFT and CORDIC would fill about 93% of
+its rows while the north half stayed nearly empty. With the arrangement
+above, placement fills both halves alike (run R20, ``make single-density``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Rows, mm2
+     - Density
+     - Peak bin
+   * - South half
+     - 0.57
+     - 62.0%
+     - 81.9%
+   * - North half
+     - 0.64
+     - 61.3%
+     - 84.1%
+   * - Whole core
+     - 1.21
+     - 61.7%
+     - 84.1%
+
+Every macro has the base's 40 um halo as a hard blockage. There is no
+half-density mouth, because no crossing bus meets a channel here.
+
+Pins
+~~~~
+
+The pins keep the base's edges and are placed by interface on stretches
+taken from the macro positions, after the first placement, by the flow's
+pin placer (``flow/single/pins.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Stretch
+   * - ADC stream
+     - west
+     - center line +/- 80 um
+   * - Phase stream
+     - east
+     - between the output FIFO and the reference store, one halo clear of each
+   * - AXI4-Lite, clocks and resets
+     - north
+     - between the table and the reference store, less the halos (711 um for
+       112 pins)
+   * - Scan
+     - south
+     - east of the second delay line and its halo (215 um for 36 pins)
+
+Grid, spares and ties
+~~~~~~~~~~~~~~~~~~~~~
+
+The power grid, the macro straps over each macro's supply pins and the
+chip-grid feed points follow the base's rules, from the derivative's own
+routed layout (``signoff/meander_single_power.toml``, 192 crossings on each
+rail). The spare grid keeps its 180 um pitch on the derivative's
+outline (25 clusters), and store sites sit at the reference store, the
+unwrap store and the input FIFO (186 cells). The site search now reaches 24
+rows from its centre, because the unwrap store's write path has its centre
+inside the store's halo here. The revision ties read revision 2. The eight
+revision gates sit close together in the register file, and in the first
+layout legalization put one tie 21 um from its gate, past the floorplan
+check's 20 um. The derivative therefore legalizes first and then gives each
+tie the free site nearest its gate (``flow/single/ties.tcl``, before the
+flow's detailed placement). The 17 scan chains hold 374 or 375 flops each
+on ``core_clk``.

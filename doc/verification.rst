@@ -514,3 +514,85 @@ the synthesized and routed netlists, mutants, coverage, rtl, structure and
 crossings) passed in 12 minutes on the layout of commit 986544b. The mutant
 check left the same five survivors as revision 1, listed in the testbench
 notes.
+
+Single-engine testbench
+-----------------------
+
+``single/tb.patch`` turns a copy of revision 2's bench and case generator
+into the derivative's (``build/single/src/``). The bench takes its engine
+count from the define ``MEANDER_NUM_ENGINES``, like the RTL, and 2 where it
+is undefined. The generator writes every case from the model at one engine
+and revision 2, so the expected words hold only even sub-sweeps. Every run
+keeps its purpose. What changes with one engine is this:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run or check
+     - At one engine
+   * - ``CONFIG``
+     - expected to read 0x0201
+   * - ``WINDOW1`` accesses (``tables``, ``reset_core``, the table loads)
+     - expected to answer DECERR and read 0, where the engines are off as
+       well as while they run
+   * - Order of words
+     - no word pairs with another engine's; each sub-sweep's words must
+       still leave in arrival order
+   * - ``late_change``, floor writes at bin-0 edges
+     - each write is aimed at the next processed sub-sweep's edge, 532
+       cycles after the last instead of 266, and only engine 0 is reported
+       and required to have a write one cycle before, on, one cycle after
+       and in mid-sub-sweep after its edge
+   * - ``backpressure``, mid-sweep stall
+     - 800 cycles instead of 400, because one engine fills the output FIFO
+       at half the rate; at 400 the input was never held off and the run
+       failed on that check
+   * - ``backpressure``, flush stalls
+     - 800 and 860 cycles instead of 400 and 460, and only even sub-sweeps
+       compared; with the base's lengths the flush steps stopped for too
+       short a time, and the framer's credit cap mutant survived (below)
+
+The model's self-checks gain four cases at one engine and revision 2
+(``single/model.patch``, ``make single-model``): only even sub-sweeps in
+engine 0, phases and differences equal to the two-engine model's even
+sub-sweeps, unwrapped phases that follow the even sub-sweeps alone, and a
+floor per sub-sweep.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Run
+     - Result
+   * - sign-off's design and bench checks at one engine
+     - pass, 16 runs; throughput 1000 per 1000, latency 586 cycles
+   * - ``late_change`` at one engine, derivative's RTL
+     - pass: 6,144 faded flags checked against their sub-sweep's floor; of
+       15 writes for engine 0, 5 landed one cycle before the bin-0 edge, 2
+       on it, 4 one cycle after and 4 in mid-sub-sweep after it
+   * - ``late_change`` at one engine, revision 1's RTL
+       (``make single-bench-bad``)
+     - fail: sweep 7's sub-sweep 2 is judged against the floor of its own
+       cycle, and the bench stops after eight such flags
+   * - mutants, default draw, at one engine (R20)
+     - pass: 27 of 30 caught over all modules (1 set aside), 20 of 20 in
+       control logic
+   * - coverage at one engine (R20)
+     - pass: 99.1% of lines, 98.3% of branches
+
+The first mutant run at one engine, with the base's flush stalls, caught
+19 of 20 in control logic. It left the framer's cap on the flush pacing
+credit (``credit_sum > CREDIT_LIMIT`` stuck at 0), which the base's
+``backpressure`` catches. At one engine the flush steps stopped for only
+about 30 and 90 cycles of the 400 and 460, so the credit's wrap moved the
+end of the flush by less than the two cycles that the bench allows. With
+stalls of 800 and 860 cycles, the same mutant made the sweep that waits for
+the second flush leave four cycles early against the first, and the bench
+failed. The other three survivors are those of the base (the reference-valid
+bit taken at every bin, and the clock of the reference store and of the
+second delay line inverted), whose reasons the testbench notes give.
+
+No RTL fault showed at one engine: the bench, the four-state checks and
+sign-off's function, rtl and equivalence checks all passed on the RTL as it
+was, and the only RTL change for the derivative is the define.

@@ -221,8 +221,22 @@ decided something is listed beside its row.
      - 1.458
      - :doc:`r19_release`
 
+   * - R20
+     - d86f0f6
+     - ``meander_single``, the derivative's first full pass: every check
+       but ``record`` (no recorded figures yet)
+     - +0.522
+     - 0
+     - +0.021 (fast)
+     - 0 (1 gcell edge over the adjusted capacity)
+     - 0
+     - 0.804
+     - :doc:`r20_single_first_pass`
+
 ``signoff.csv`` holds the figures that sign-off recorded in R18.
 ``floorplan.png`` shows the placed base layout of R15 with its spare cells
 and ``layout.png`` the routed base layout of R15, which R18 rebuilt
 unchanged. ``rev2_edit.png`` shows revision 2's layout, the same in R17 and
-R18, with the spares that its edit used.
+R18, with the spares that its edit used. ``single_floorplan.png`` and
+``single_layout.png`` show the derivative's placed and routed layouts of
+R20.

@@ -8,7 +8,8 @@ FFT bins. Two engines (window, 512-point FFT, CORDIC and phase difference)
 take the sub-sweeps in turn, a shared unwrap unit keeps a running phase per
 bin, and a packer sends one 32-bit word per bin on an AXI4-Stream. Settings and
 window tables are loaded over AXI4-Lite. The block is one flat level,
-`meander`, in IHP SG13G2 at a 130 MHz core clock, with 12 SRAMs.
+`meander`, in IHP SG13G2 at a 130 MHz core clock, with 12 SRAMs. A derivative
+with one engine and seven SRAMs, `meander_single`, is a second level.
 
 ![Routed layout](runs/layout.png)
 
@@ -32,27 +33,40 @@ below is from R18 unless the last column names another run; R19's setup,
 hold, power and cell figures equal R18's, and `runs/index.rst` gives each
 run's commit.
 
-| Target | Limit | Base | Revision 1 | Revision 2 | Run |
-|---|---|---|---|---|---|
-| `core_clk` setup, slow corner (1.08 V, 125 C), functional mode | 130 MHz (7.692 ns), 3% uncertainty | +0.612 ns | +0.381 ns | +0.332 ns | R18 |
-| `adc_clk` setup, slow corner, functional mode | 125 MHz (8.000 ns) | +2.629 ns | +2.629 ns | +2.629 ns | R18 |
-| `axil_clk` setup, slow corner, functional mode | 65 MHz (15.385 ns) | +2.531 ns | +2.531 ns | +2.531 ns | R18 |
-| Hold, fast corner (1.32 V, -40 C), both modes | 50 ps uncertainty | +0.035 ns | +0.035 ns | +0.035 ns | R18 |
-| Hold, slow corner, both modes | 50 ps uncertainty | +0.188 ns | +0.196 ns | +0.195 ns | R18 |
-| Scan shift mode setup, slow corner | 25 MHz (40 ns) | +10.56 ns (reset) | +10.56 ns | +10.55 ns | R18 |
-| Port budgets: ADC stream, phase stream, AXI4-Lite | 3.6, 3.1, 7.7 ns outside | applied and met; port skew 0.075 ns | same | applied and met; port skew 0.071 ns | R18 |
-| Outline | 3:2 at 63% starting utilization, die at most 3,973,200 um2 | 2,433.12 x 1,632.96 um (3,973,188 um2), fixed since RTL freeze; 62.86% at the floorplan, 64.17% placed | same, frozen | same, frozen | R18 |
-| Pins | ADC west, phase stream east, AXI4-Lite and clocks north | release 1.0's places (floorplan check) | frozen | frozen | R18 |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required (routing check) | same | same, TopMetal1 and TopVia1 unchanged from revision 1 | R18 |
-| Static IR drop, fed at the chip grid's crossings | 3% per rail | 0.080% VDD, 0.086% VSS | same | same | R18 |
-| `core_clk` tree, every register and SRAM pin, slow corner | 3.0 ns insertion, 0.6 ns skew | 1.614 to 1.970 ns, 0.356 ns | same | 1.615 to 1.970 ns, 0.355 ns | R18, `make check-clock-tree` |
-| Idle standard-cell power, from the bench's idle and sustained runs | at most 15% of full load | 4.27% | 4.27% | 4.26% (4.734 mW idle) | R18, `make idle-power` |
-| Throughput | 1000 samples per 1000 offered | 1000 | 1000 | 1000 | R18 (bench `workload`) |
-| Latency | at most 650 core cycles | 586 (584 within two for every sub-sweep) | 586 | 586 | R18 (bench `workload`) |
-| Cells added or moved by the change | at most 300 (late change); none (revision 2, metal only) | n/a | 23 added (spare flops renamed by the edit), 0 moved | 0 added, removed, resized or moved; 130 spares reconnected | R18 (frozen check) |
-| Base layers of revision 1 | as on wafers (digest of release 1.1) | n/a | match the digest | only metal and via masks change (Metal1 to Metal5, Via1 to Via4) | R18, `make rev1-base-check rev2-masks` |
-| DRC (main and extra rules), LVS, antennas, router violations | none | clean | clean | clean | R18 |
-| Cells | about 105,000 planned, 210,000 at most | 77,053 synthesized, 90,282 placed | 77,812 synthesized from the patched RTL, 90,282 placed | 77,934 synthesized from the patched RTL, 90,282 placed | R18 |
+Release 1.3 adds `meander_single`, the derivative with one engine, which
+carries revision 2's function, sends a phase sample per bin every 512
+samples and has its own outline and floorplan. It is not signed off yet. Its
+first full pass, run R20 in a clean clone of commit d86f0f6
+(`runs/r20_single_first_pass.rst`), passed every check of
+`signoff run signoff/meander_single.toml` with the extra DRC rules, in both
+modes, except `record`: `runs/signoff.csv` holds no figures of the derivative
+until release 1.3's recorded `make signoff` run, so that check stands in
+`signoff/pending`. The project's own checks passed on the same layout. The
+derivative's column below is from R20. Its outline is to join its locked
+limits as a goal on `die_area_um2`, and hand-off views and the release
+follow in the next part.
+
+| Target | Limit | Base | Revision 1 | Revision 2 | Derivative (R20) | Run (three revisions) |
+|---|---|---|---|---|---|---|
+| `core_clk` setup, slow corner (1.08 V, 125 C), functional mode | 130 MHz (7.692 ns), 3% uncertainty | +0.612 ns | +0.381 ns | +0.332 ns | +0.522 ns | R18 |
+| `adc_clk` setup, slow corner, functional mode | 125 MHz (8.000 ns) | +2.629 ns | +2.629 ns | +2.629 ns | +2.740 ns | R18 |
+| `axil_clk` setup, slow corner, functional mode | 65 MHz (15.385 ns) | +2.531 ns | +2.531 ns | +2.531 ns | +2.830 ns | R18 |
+| Hold, fast corner (1.32 V, -40 C), both modes | 50 ps uncertainty | +0.035 ns | +0.035 ns | +0.035 ns | +0.021 ns | R18 |
+| Hold, slow corner, both modes | 50 ps uncertainty | +0.188 ns | +0.196 ns | +0.195 ns | +0.182 ns | R18 |
+| Scan shift mode setup, slow corner | 25 MHz (40 ns) | +10.56 ns (reset) | +10.56 ns | +10.55 ns | +10.55 ns (reset) | R18 |
+| Port budgets: ADC stream, phase stream, AXI4-Lite | 3.6, 3.1, 7.7 ns outside | applied and met; port skew 0.075 ns | same | applied and met; port skew 0.071 ns | applied and met; port skew 0.069 ns | R18 |
+| Outline | 3:2 at 63% starting utilization, die at most 3,973,200 um2 | 2,433.12 x 1,632.96 um (3,973,188 um2), fixed since RTL freeze; 62.86% at the floorplan, 64.17% placed | same, frozen | same, frozen | own outline: 1,832.64 x 1,232.28 um (2,258,325.6 um2), 3:2 core at 62.94% at the floorplan, 63.19% placed; no locked die goal yet | R18 |
+| Pins | ADC west, phase stream east, AXI4-Lite and clocks north | release 1.0's places (floorplan check) | frozen | frozen | same edges, placed by interface (floorplan check) | R18 |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required (routing check) | same | same, TopMetal1 and TopVia1 unchanged from revision 1 | as required (routing check) | R18 |
+| Static IR drop, fed at the chip grid's crossings | 3% per rail | 0.080% VDD, 0.086% VSS | same | same | 0.089% VDD, 0.081% VSS | R18 |
+| `core_clk` tree, every register and SRAM pin, slow corner | 3.0 ns insertion, 0.6 ns skew | 1.614 to 1.970 ns, 0.356 ns | same | 1.615 to 1.970 ns, 0.355 ns | 1.709 to 1.984 ns, 0.274 ns | R18, `make check-clock-tree` |
+| Idle standard-cell power, from the bench's idle and sustained runs | at most 15% of full load | 4.27% | 4.27% | 4.26% (4.734 mW idle) | 7.03% (4.420 mW idle) | R18, `make idle-power` |
+| Throughput | 1000 samples per 1000 offered | 1000 | 1000 | 1000 | 1000 | R18 (bench `workload`) |
+| Latency | at most 650 core cycles | 586 (584 within two for every sub-sweep) | 586 | 586 | 586 | R18 (bench `workload`) |
+| Cells added or moved by the change | at most 300 (late change); none (revision 2, metal only) | n/a | 23 added (spare flops renamed by the edit), 0 moved | 0 added, removed, resized or moved; 130 spares reconnected | n/a | R18 (frozen check) |
+| Base layers of revision 1 | as on wafers (digest of release 1.1) | n/a | match the digest | only metal and via masks change (Metal1 to Metal5, Via1 to Via4) | n/a | R18, `make rev1-base-check rev2-masks` |
+| DRC (main and extra rules), LVS, antennas, router violations | none | clean | clean | clean | clean | R18 |
+| Cells | about 105,000 planned, 210,000 at most | 77,053 synthesized, 90,282 placed | 77,812 synthesized from the patched RTL, 90,282 placed | 77,934 synthesized from the patched RTL, 90,282 placed | 57,750 planned, 115,500 at most: 41,142 synthesized, 48,961 placed | R18 |
 
 Metal fill and density are the chip's and were not checked on the block
 alone.
@@ -106,6 +120,17 @@ the shift SDC. The integration notes (`doc/integration.rst`) give the chip
 grid that the block expects, the latency offset, and the rule that
 `test_mode` changes only while the resets are asserted.
 
+The derivative is built from revision 2's patched sources at one engine
+(`make single-sources`), with the engine count set by the define
+`MEANDER_NUM_ENGINES` for the RTL and the bench alike. The define gives 2
+where it is undefined, and the three released layouts, rebuilt from this
+checkout, equal the digests of release 1.2's build in every component and
+GDS layer (`make release-digests`). Its bench is revision 2's at one engine,
+patched by `single/tb.patch`. Its layout has three macro rows, a spare grid
+of its own, revision ties that read revision 2 and the base's 17 scan
+chains (`doc/floorplan.rst`). `make signoff` now judges all four
+configurations in two lanes; its run for release 1.3 is still to come.
+
 Known weaknesses are listed where they are found: the mutant survivors in
 `tb/README.rst`, the review draws of mutants on revision 2 in
 `doc/verification.rst`, the rtl check's random cycles for the FFT products and the
@@ -121,12 +146,13 @@ other open points in the run records, and the review findings in
 | `model/` | the bit-exact reference model in Python |
 | `tests/` | generated test cases with their generators, unit benches |
 | `constraints/` | SDC for the functional and scan-shift modes |
-| `flow/` | layout flow settings, the pin table, and the floorplan, grid, scan, spare, revision tie and ECO scripts |
-| `signoff/` | sign-off configurations of both revisions, the locked limits, the chip grid's feed points and open items |
+| `flow/` | layout flow settings, the pin table, and the floorplan, grid, scan, spare, revision tie and ECO scripts; `flow/single/` the derivative's settings and floorplan; `flow/release_1_2/` the digests of release 1.2's layouts |
+| `signoff/` | sign-off configurations of the three revisions and of the derivative, the locked limits, the chip grid's feed points and open items |
 | `scripts/` | the project's own checks |
 | `doc/` | specification, interface, floorplan and design review |
 | `runs/` | the run table and the record of each run that decided something |
 | `eco/` | the late change as patches of the RTL and its benches |
+| `single/` | patches that turn revision 2's bench, cases and model checks into the single-engine derivative's |
 | `tools/` | the tool layer: synthesis script, tool commands, versions |
 
 ## Building
@@ -138,7 +164,7 @@ equivalence run on the tools that `tools/README.rst` lists.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, in two halves side by side: the model's self-checks, the four-state reset and top-bench checks, sign-off's lock, design, bench, mutant and coverage checks and the unit benches of revisions 1 and 2 with their bad-input runs; beside them synthesis, the flow to GDS, the floorplan check, the late change's edit, revision 1's base-layer digest, revision 2's edit and mask list, and then, side by side on a third of the cores each, the base revision's early sign-off check, layout checks and equivalence of the routed netlist, the late change's bench, layout and frozen checks and equivalence, and revision 2's bench, layout and frozen checks and equivalence, each bad-input check included |
+| `make ci` | the test command, in two halves side by side: the model's self-checks at two engines and at one, the four-state reset and top-bench checks, sign-off's lock, design, bench, mutant and coverage checks and the unit benches of revisions 1 and 2 with their bad-input runs, and the derivative's floor-edge run on revision 1's RTL; beside them synthesis, the flow to GDS of the three revisions and of the derivative side by side, the floorplan checks, revision 1's base-layer digest, revision 2's mask list, the released layouts against release 1.2's digests, and then, side by side on a quarter of the cores each, the base revision's early sign-off check and equivalence, the bench and equivalence of revisions 1 and 2, each released layout's layout checks where its digest differs, and the derivative's bench, early and layout checks and equivalence, each bad-input check included |
 | `make synth` | synthesis into `build/synth/` |
 | `make cells` | cell count by unit |
 | `make place`, `make layout` | the flow through detailed placement, or to GDS |
@@ -146,13 +172,17 @@ equivalence run on the tools that `tools/README.rst` lists.
 | `make equiv` | equivalence of the netlist with the RTL |
 | `make eco-sources`, `make eco-layout` | the patched copy of the sources in `build/eco/src/`, and the late change's edit of the routed base layout to GDS |
 | `make eco-equiv`, `make eco-units` | equivalence of the edited netlist with the patched RTL, and the unit benches at revision 1 |
-| `make signoff` | the three layouts to GDS, the whole sign-off command on the three revisions side by side with the extra DRC rules, and the project's own checks on the three layouts; `SIGNOFF_FLAGS` adds `--record` or `--release` |
+| `make signoff` | the four layouts to GDS, the whole sign-off command on the three revisions and the derivative in two lanes of two with the extra DRC rules, the released layouts against release 1.2's digests, and the project's own checks on the four layouts; `SIGNOFF_FLAGS` adds `--record` or `--release` |
 | `make rev2-sources`, `make rev2-layout` | revision 2's patched copy in `build/rev2/src/`, and its metal-only edit of revision 1's routed layout to GDS |
 | `make rev2-equiv`, `make rev2-units`, `make rev2-units-bad`, `make rev2-checks` | equivalence of revision 2's netlist with its RTL, its unit benches, the phase bench on five broken copies of the fade floor's copy, and the own checks on its layout |
 | `make rev1-base-check`, `make rev2-masks` | revision 1's base layers against the committed digest, and revision 2's mask list |
 | `make rev2-spares` | free spares of revision 1's layout by phase unit, clock branch and distance, and revision 2's copy flops with their clocks and distances |
 | `make rev2-copy-paths` | the worst setup and hold paths into and out of revision 2's copy flops, one timing session a corner on the flow's extraction |
 | `make handoff` | hand-off views of the three revisions in `build/handoff/base/`, `build/handoff/eco/` and `build/handoff/rev2/` |
+| `make single-sources`, `make single-synth`, `make single-cells` | the derivative's copy of the sources at one engine in `build/single/src/`, its synthesis and its cell count by unit |
+| `make single-layout`, `make single-check-floorplan`, `make single-density` | the derivative's flow to GDS, its floorplan check, and the density of each region and half of its placed layout |
+| `make single-equiv`, `make single-checks`, `make single-bench-bad` | the derivative's equivalence, its own checks on its layout, and its floor-edge run on revision 1's RTL, which must fail |
+| `make release-digests`, `make release-digests-check` | the released layouts against release 1.2's digests, listing the revisions that differ, or failing on any |
 | `make units` | the unit testbenches |
 
 `build/` may be a link to a scratch folder. Everything in it is rebuilt from
