@@ -207,7 +207,7 @@ signoff_lane = status=0; \
         first=0; \
         echo "$$(date +%T) $$run starts"; \
         $(MAKE) $$run >$(SIGNOFF_LOG)/$$run.log 2>&1 || status=1; \
-        echo "$$(date +%T) $$run ends: $$(tail -n 1 $(SIGNOFF_LOG)/$$run.log)"; \
+        echo "$$(date +%T) $$run ends: $$(grep '^SIGNOFF' $(SIGNOFF_LOG)/$$run.log | tail -n 1)"; \
     done; \
     exit $$status
 
@@ -227,7 +227,9 @@ signoff-runs:
 	status=0; \
 	$(MAKE) -k -j 2 signoff-lane-1 signoff-lane-2 || status=1; \
 	kill $$logger; \
-	for run in $(SIGNOFF_LANE_1) $(SIGNOFF_LANE_2); do tail -n 1 $(SIGNOFF_LOG)/$$run.log; done; \
+	for run in $(SIGNOFF_LANE_1) $(SIGNOFF_LANE_2); do \
+	    echo "$$run: $$(grep '^SIGNOFF' $(SIGNOFF_LOG)/$$run.log | tail -n 1)"; \
+	done; \
 	echo "sign-off runs: $$(( ($$(date +%s) - started) / 60 )) min, peak memory in use \
 	    $$(sort -k2 -n $(SIGNOFF_LOG)/memory.log | tail -n 1 | cut -d' ' -f2) MB"; \
 	exit $$status
