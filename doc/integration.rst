@@ -408,3 +408,23 @@ layers alone, once the chip's base layers are released.
 A fix in metal keeps every cell in its place, so the abstract and the pins
 stay valid, and the netlist, parasitics, GDS and timing models are delivered
 again.
+
+Single-engine derivative
+------------------------
+
+``meander_single`` is a separate block for a lower-cost interrogator. It has
+the same ports, clocks, resets, modes, port budgets and latency as
+``meander``, with revision 2's fade rule, and it gives a phase sample per
+bin every 512 samples. Its words carry only even sub-sweep numbers and never
+interleave, ``CONFIG`` reads 0x0201, and ``WINDOW1`` answers DECERR (see the
+specification, "Single-engine derivative", and the interface description's
+output order).
+
+Its die is 1,832.64 x 1,232.28 um. The pins keep ``meander``'s edges (ADC
+stream west, phase stream east, AXI4-Lite, clocks and resets north, scan
+south), but they lie on the derivative's own stretches of those edges, found
+from its macros, not at ``meander``'s places. The block expects the same
+chip grid as ``meander``. Its feed points are in
+``signoff/meander_single_power.toml``, 192 on each rail, and its drop at
+the workload's power is 0.089% on VDD and 0.081% on VSS (R20). Hand-off
+views of the derivative follow with its release.
