@@ -5,6 +5,11 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 BUILD := build
+
+define newline
+
+
+endef
 NUM_ENGINES ?= 2
 export PDK_ROOT ?= /opt/pdk
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
@@ -106,14 +111,24 @@ ci-layouts:
 	$(MAKE) release-digests release-digests-bad
 	$(MAKE) -j 4 --output-sync=target ci-base-checks ci-eco-checks ci-rev2-checks ci-single-checks
 
+# These two run side by side, so each make below would take its goals side
+# by side too. A check that reads a layout therefore gets a call of its own
+# after the layout's.
 ci-released-layouts:
-	$(if $(FLOW_CI_TARGET),$(MAKE) $(FLOW_CI_TARGET))
-	$(MAKE) eco-layout eco-synth
-	$(MAKE) rev1-base-check rev1-base-check-bad rev2-layout rev2-synth
-	$(MAKE) rev2-masks rev2-masks-bad
+	$(foreach target,$(FLOW_CI_TARGET),$(MAKE) $(target)$(newline))
+	$(MAKE) eco-layout
+	$(MAKE) eco-synth
+	$(MAKE) rev1-base-check
+	$(MAKE) rev1-base-check-bad
+	$(MAKE) rev2-layout
+	$(MAKE) rev2-synth
+	$(MAKE) rev2-masks
+	$(MAKE) rev2-masks-bad
 
 ci-single-layout:
-	$(MAKE) single-layout single-check-floorplan single-check-floorplan-bad
+	$(MAKE) single-layout
+	$(MAKE) single-check-floorplan
+	$(MAKE) single-check-floorplan-bad
 
 ci-base-checks:
 	signoff run signoff/meander.toml -j $(CI_LAYOUT_CORES) --early $(EARLY_INPUT) --out $(BUILD)/signoff/ci_early
