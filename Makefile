@@ -5,11 +5,6 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 BUILD := build
-
-define newline
-
-
-endef
 NUM_ENGINES ?= 2
 export PDK_ROOT ?= /opt/pdk
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
@@ -107,28 +102,27 @@ ci-function:
 
 ci-layouts:
 	$(MAKE) synth single-synth
-	$(MAKE) -j 2 --output-sync=target ci-released-layouts ci-single-layout
+	$(MAKE) ci-single-layout >$(CI_LOG)/single_layout.log 2>&1 & \
+	single=$$!; \
+	status=0; \
+	$(MAKE) ci-released-layouts || status=1; \
+	wait $$single || { status=1; echo "CI: the derivative's layout failed" >&2; }; \
+	echo "CI: the derivative's layout, log $(CI_LOG)/single_layout.log:"; \
+	cat $(CI_LOG)/single_layout.log; \
+	exit $$status
 	$(MAKE) release-digests release-digests-bad
 	$(MAKE) -j 4 --output-sync=target ci-base-checks ci-eco-checks ci-rev2-checks ci-single-checks
 
-# These two run side by side, so each make below would take its goals side
-# by side too. A check that reads a layout therefore gets a call of its own
-# after the layout's.
+# These two run side by side as separate make calls, without a shared job
+# server, because the layout flow's make takes one goal at a time.
 ci-released-layouts:
-	$(foreach target,$(FLOW_CI_TARGET),$(MAKE) $(target)$(newline))
-	$(MAKE) eco-layout
-	$(MAKE) eco-synth
-	$(MAKE) rev1-base-check
-	$(MAKE) rev1-base-check-bad
-	$(MAKE) rev2-layout
-	$(MAKE) rev2-synth
-	$(MAKE) rev2-masks
-	$(MAKE) rev2-masks-bad
+	$(if $(FLOW_CI_TARGET),$(MAKE) $(FLOW_CI_TARGET))
+	$(MAKE) eco-layout eco-synth
+	$(MAKE) rev1-base-check rev1-base-check-bad rev2-layout rev2-synth
+	$(MAKE) rev2-masks rev2-masks-bad
 
 ci-single-layout:
-	$(MAKE) single-layout
-	$(MAKE) single-check-floorplan
-	$(MAKE) single-check-floorplan-bad
+	$(MAKE) single-layout single-check-floorplan single-check-floorplan-bad
 
 ci-base-checks:
 	signoff run signoff/meander.toml -j $(CI_LAYOUT_CORES) --early $(EARLY_INPUT) --out $(BUILD)/signoff/ci_early

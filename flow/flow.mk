@@ -33,8 +33,12 @@ flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     -o $(flow_results)/1_2_yosys.v \
     -o $(flow_results)/1_2_yosys.sdc
 
+# Only the base's own variant is cleared, because the derivative's may be
+# building beside it. The edits of the base clear their variants themselves.
+base_flow = $(FLOW_BUILD)/%s/ihp-sg13g2/meander/base
+
 $(flow_results)/1_2_yosys.v: $(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk $(wildcard flow/*.tcl) tools/tools.mk
-	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects
+	rm -rf $(foreach kind,results logs reports objects,$(subst %s,$(kind),$(base_flow)))
 	mkdir -p $(flow_results)
 	cp $(FLOW_NETLIST) $@
 	cp $(FLOW_SDC) $(flow_results)/1_2_yosys.sdc
