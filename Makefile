@@ -74,6 +74,11 @@ CI_LOG := $(BUILD)/ci
 # is release 1.2's, whose layout checks passed in its sign-off run, so only
 # one that differs is checked again.
 CI_LAYOUT_CORES ?= $(shell echo $$(( $$(nproc) / 4 > 0 ? $$(nproc) / 4 : 1 )))
+
+# The derivative's layout checks are the only layout checks left when the
+# released layouts equal their digests, and the other three sets end some
+# fifteen minutes before them on a quarter of the cores, so they get half.
+CI_SINGLE_LAYOUT_CORES ?= $(shell echo $$(( $$(nproc) / 2 > 0 ? $$(nproc) / 2 : 1 )))
 ci_differs = grep -qx $(1) $(RELEASE_DIR)/differ
 
 .PHONY: ci ci-function ci-layouts ci-released-layouts ci-single-layout ci-base-checks ci-eco-checks \
@@ -162,7 +167,7 @@ ci-single-checks:
 	    --out $(BUILD)/signoff/ci_single_function
 	signoff run signoff/meander_single.toml -j $(CI_LAYOUT_CORES) --early $(single_results)/3_place.def \
 	    --out $(BUILD)/signoff/ci_single_early
-	signoff run signoff/meander_single.toml -j $(CI_LAYOUT_CORES) --only $(CI_LAYOUT_CHECKS) \
+	signoff run signoff/meander_single.toml -j $(CI_SINGLE_LAYOUT_CORES) --only $(CI_LAYOUT_CHECKS) \
 	    --out $(BUILD)/signoff/ci_single_layout
 	$(MAKE) single-equiv
 

@@ -346,8 +346,8 @@ single-check-floorplan-bad: $(single_results)/3_place.def
 
 # Release 1.2
 # The three released layouts are compared with digests of every component
-# and GDS layer, taken from a rebuild of release 1.2's commit. The list of
-# revisions that differ goes to a file, which CI reads.
+# and GDS layer, taken from a rebuild of release 1.2's commit, side by side.
+# The list of revisions that differ goes to a file, which CI reads.
 RELEASE_DIR := $(FLOW_BUILD)/release_1_2
 release_layouts = base:$(flow_results) eco:$(eco_results) rev2:$(rev2_results)
 
@@ -361,8 +361,13 @@ release-digests: $(flow_results)/6_final.gds $(flow_results)/6_final.def $(eco_r
 	for layout in $(release_layouts); do \
 	    name=$${layout%%:*}; \
 	    results=$${layout#*:}; \
-	    if python3 scripts/base_layers.py check-all flow/release_1_2/$$name.digest \
-	        $$results/6_final.gds $$results/6_final.def >$(RELEASE_DIR)/$$name.log 2>&1; then \
+	    python3 scripts/base_layers.py check-all flow/release_1_2/$$name.digest \
+	        $$results/6_final.gds $$results/6_final.def >$(RELEASE_DIR)/$$name.log 2>&1 & \
+	    eval "pid_$$name=$$!"; \
+	done; \
+	for layout in $(release_layouts); do \
+	    name=$${layout%%:*}; \
+	    if wait $$(eval echo \$$pid_$$name); then \
 	        echo "release 1.2 $$name layout: equal to its digest"; \
 	    else \
 	        echo "release 1.2 $$name layout: DIFFERS from its digest, see $(RELEASE_DIR)/$$name.log"; \
