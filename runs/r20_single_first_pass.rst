@@ -7,8 +7,8 @@ to an empty scratch folder: ``make single-layout`` (2 min 45 s on four
 threads), then ``signoff run signoff/meander_single.toml -j 7`` with the
 kit's extra DRC rules, in both modes (72 minutes, 52 of them in the extra
 DRC decks). The own checks ran on the same layout (``make single-checks``,
-``make single-equiv`` and ``make single-check-floorplan-bad``). Every check
-passed except ``record``, for which ``runs/signoff.csv`` holds no figures of
+``make single-equiv`` and ``make single-check-floorplan-bad``), and CI was
+measured alone at the end. Every check passed except ``record``, for which ``runs/signoff.csv`` holds no figures of
 the derivative yet. That miss is listed in ``signoff/pending``. Release 1.3's
 recorded ``make signoff`` run writes the figures.
 
@@ -188,6 +188,51 @@ activity files covered 16,382.0 of 16,384 ns and 2,997.3 of 2,999 ns: a
 file's duration ends at its last change, up to half a clock period early.
 The check now allows 4 ns (commit e1b0bb0) and was run again on this
 layout.
+
+CI
+--
+
+``.ci/run`` ran with an empty HOME in clean clones, alone on the machine
+(15 cores, 48 GB), with memory in use logged every 30 seconds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Result
+     - Time
+     - Peak memory in use
+   * - ea0fca3
+     - fail after 86 s: sign-off refused two lists of open items
+       (``tb/pending`` and ``signoff/pending``), and the layout halves,
+       under one job server, checked layouts not yet built
+     - 1 min
+     -
+   * - f52cd06
+     - fail: the layout half stopped after 4 minutes, because the base's
+       flow cleared the derivative's results while it was building and the
+       flow's make took its stages side by side; the run was then ended
+     - 6 min
+     -
+   * - e4dd4a7
+     - pass
+     - 42 min 48 s
+     - 6.9 GB
+   * - 06bd11d
+     - pass
+     - 33 min 35 s
+     - 9.6 GB
+
+In the passing runs the three released layouts equalled release 1.2's
+digests, so their layout checks did not run (CI printed so for each), while
+their benches and the four equivalence proofs did. At e4dd4a7 the layouts
+took 11 minutes (the derivative's beside the released ones, done in 5), the
+mask list and digests 8, and the checks 24, of which the derivative's
+layout checks on a quarter of the cores were the last 19. With half of the
+cores for those and the digests side by side, the checks took 10 minutes at
+06bd11d, and the function half (the base's mutants and coverage) ended
+about when the layout half did. Release 1.2's CI took 35.6 minutes at peak
+34.2 GB, most of that memory in the released layouts' checks.
 
 Not checked
 -----------

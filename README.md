@@ -164,7 +164,7 @@ equivalence run on the tools that `tools/README.rst` lists.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, in two halves side by side: the model's self-checks at two engines and at one, the four-state reset and top-bench checks, sign-off's lock, design, bench, mutant and coverage checks and the unit benches of revisions 1 and 2 with their bad-input runs, and the derivative's floor-edge run on revision 1's RTL; beside them synthesis, the flow to GDS of the three revisions and of the derivative side by side, the floorplan checks, revision 1's base-layer digest, revision 2's mask list, the released layouts against release 1.2's digests, and then, side by side on a quarter of the cores each, the base revision's early sign-off check and equivalence, the bench and equivalence of revisions 1 and 2, each released layout's layout checks where its digest differs, and the derivative's bench, early and layout checks and equivalence, each bad-input check included |
+| `make ci` | the test command, in two halves side by side: the model's self-checks at two engines and at one, the four-state reset and top-bench checks, sign-off's lock, design, bench, mutant and coverage checks and the unit benches of revisions 1 and 2 with their bad-input runs, and the derivative's floor-edge run on revision 1's RTL; beside them synthesis, the flow to GDS of the three revisions and of the derivative side by side, the floorplan checks, revision 1's base-layer digest, revision 2's mask list, the released layouts against release 1.2's digests, and then, side by side on a quarter of the cores each (half for the derivative's layout checks), the base revision's early sign-off check and equivalence, the bench and equivalence of revisions 1 and 2, each released layout's layout checks where its digest differs, and the derivative's bench, early and layout checks and equivalence, each bad-input check included |
 | `make synth` | synthesis into `build/synth/` |
 | `make cells` | cell count by unit |
 | `make place`, `make layout` | the flow through detailed placement, or to GDS |
