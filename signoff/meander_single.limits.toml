@@ -86,5 +86,8 @@ min = 1000
 figure = "bench_latency_cycles"
 max = 650
 
-# Outline: a 3:2 die at 63% starting utilization, added as a goal on
-# die_area_um2 once the first floorplan has fixed it.
+# Outline, from the first floorplan: a 3:2 die of 1,832.64 x 1,232.28 um
+# (core 1,812.48 x 1,209.60 um), 63% starting utilization of the netlist.
+[[goal]]
+figure = "die_area_um2"
+max = 2258400
