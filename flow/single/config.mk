@@ -21,6 +21,10 @@ export FOOTPRINT_TCL =
 export PIN_FOOTPRINT =
 export IO_CONSTRAINTS = $(SINGLE_DIR)/pins.tcl
 
+# Parasitics
+# Vias at the technology LEF's resistance, as sign-off extracts them
+export LAYER_PARASITICS_FILE = $(SINGLE_DIR)/parasitics.tcl
+
 # Placement
 # The revision ties take free sites beside their gates before the flow's
 # legalization (flow/single/ties.tcl).
