@@ -107,15 +107,26 @@ check-floorplan-bad: $(flow_results)/3_place.def
 	! $(call floorplan_check,$(FLOW_BUILD)/revision_bad.def) | tee $(FLOW_BUILD)/revision_bad.log
 	grep -q '^FAIL revision bit 3' $(FLOW_BUILD)/revision_bad.log
 
-# Insertion delay and skew of core_clk at the slow corner, on the final
-# layout with its extracted parasitics (CLOCK_TREE_STAGE=4_cts takes the
-# tree before routing, on placement estimates)
-CLOCK_TREE_STAGE ?= 6_final
+# Parasitics of a routed layout at each corner, for the project's own
+# timing reports: extracted from the DEF with the technology LEF's via
+# resistances and scaled as sign-off scales them (scripts/extract_corners.tcl).
+# The flow's own SPEF is nominal, read at every corner, and its vias take the
+# platform's lower values, so its slack was kinder than sign-off's.
+%/6_final_slow.spef %/6_final_typ.spef %/6_final_fast.spef: %/6_final.def scripts/extract_corners.tcl
+	LEF_FILES="$(flow_lefs)" DEF_FILE=$< RCX_RULES=$(flow_platform)/rcx_patterns.rules SPEF_PREFIX=$*/6_final \
+	    $(OPENROAD_EXE) -no_init -exit scripts/extract_corners.tcl >$*/6_final_corners.log 2>&1 \
+	    || { tail -n 5 $*/6_final_corners.log; exit 1; }
 
-check-clock-tree: $(CHECK_RESULTS)/$(CLOCK_TREE_STAGE).def
+# Insertion delay and skew of core_clk at the slow corner, on the final
+# layout with its parasitics at that corner (CLOCK_TREE_STAGE=4_cts takes
+# the tree before routing, on placement estimates)
+CLOCK_TREE_STAGE ?= 6_final
+clock_tree_spef = $(if $(filter 6_final,$(CLOCK_TREE_STAGE)),$(CHECK_RESULTS)/6_final_slow.spef)
+
+check-clock-tree: $(CHECK_RESULTS)/$(CLOCK_TREE_STAGE).def $(clock_tree_spef)
 	DEF_FILE=$< \
 	    SDC_FILE=$(CHECK_RESULTS)/$(CLOCK_TREE_STAGE).sdc \
-	    SPEF_FILE=$(wildcard $(CHECK_RESULTS)/$(CLOCK_TREE_STAGE).spef) \
+	    SPEF_FILE=$(clock_tree_spef) \
 	    RC_FILE=$(flow_platform)/setRC.tcl \
 	    LEF_FILES="$(flow_lefs)" \
 	    LIB_FILES="$(flow_slow_libs)" \

@@ -1,7 +1,7 @@
 # Hand-off views of the routed block
 # Every revision gets its own folder, made from its own routed layout only. A
 # revision without one fails the target.
-HANDOFF_REVISIONS ?= base eco rev2
+HANDOFF_REVISIONS ?= base eco rev2 single
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_THREADS ?= 2
 HANDOFF_TOLERANCE ?= 0.005
@@ -23,7 +23,7 @@ handoff-%: export LEF_FILES = $(flow_lefs)
 # the caller's environment holds.
 handoff_session = REVISION=$* CORNERS="$(1)" \
     DEF_FILE=$(call handoff_results,$*)/6_final.def \
-    SPEF_FILE=$(call handoff_results,$*)/6_final.spef \
+    SPEF_PREFIX=$(call handoff_results,$*)/6_final \
     WORK_DIR=$(HANDOFF_DIR)/$*/work \
     FREE_TEST_PINS=0 \
     $(OPENROAD_EXE) -no_init -threads $(HANDOFF_THREADS) -exit scripts/handoff_views.tcl
@@ -49,14 +49,15 @@ handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 # flat timing by up to 8 ps either way on the release 1.1 layouts, from their
 # tables and lumped pin loads, so 10 ps is allowed.
 $(addprefix handoff-,$(HANDOFF_REVISIONS)): handoff-%:
-	for file in $(addprefix $(call handoff_results,$*)/6_final.,def gds v spef); do \
+	for file in $(addprefix $(call handoff_results,$*)/6_final.,def gds v); do \
 	    test -f $$file || { echo "Revision $* has no routed layout: $$file is missing" >&2; exit 1; }; \
 	done
+	$(MAKE) $(foreach corner,slow typ fast,$(call handoff_results,$*)/6_final_$(corner).spef)
 	rm -rf $(HANDOFF_DIR)/$*
 	mkdir -p $(HANDOFF_DIR)/$*/work
 	cp $(call handoff_results,$*)/6_final.gds $(HANDOFF_DIR)/$*/meander.gds
 	cp $(call handoff_results,$*)/6_final.v $(HANDOFF_DIR)/$*/meander.v
-	cp $(call handoff_results,$*)/6_final.spef $(HANDOFF_DIR)/$*/meander.spef
+	$(foreach corner,slow typ fast,cp $(call handoff_results,$*)/6_final_$(corner).spef $(HANDOFF_DIR)/$*/meander_$(corner).spef;)
 	$(foreach mode,func shift, \
 	    MODE=$(mode) SDC_FILE=$(handoff_sdc_$(mode)) SDC_OUT=$(HANDOFF_DIR)/$*/meander_$(mode).sdc \
 	    $(call handoff_session,slow typ fast) >$(HANDOFF_DIR)/$*/work/sdc_$(mode).log 2>&1;)
@@ -97,7 +98,7 @@ $(addprefix handoff-,$(HANDOFF_REVISIONS)): handoff-%:
 # Revision 2's copy flops: the worst setup paths at the slow corner and hold
 # paths at the fast one, into and out of every copy that the edit's record
 # names, one corner a session, on the block's functional constraints and the
-# routed layout's own extraction
+# routed layout's parasitics at that corner
 .PHONY: rev2-copy-paths
 rev2-copy-paths: handoff_copy_record = $(CURDIR)/$(FLOW_BUILD)/reports/ihp-sg13g2/meander/rev2/rev2_edit.tsv
 rev2-copy-paths: export LIB_FILES_slow = $(call handoff_libs,slow_1p08V_125C,slow_1p08V_125C)
@@ -105,10 +106,11 @@ rev2-copy-paths: export LIB_FILES_fast = $(call handoff_libs,fast_1p32V_m40C,fas
 rev2-copy-paths: export LEF_FILES = $(flow_lefs)
 rev2-copy-paths:
 	test -f $(handoff_copy_record)
+	$(MAKE) $(foreach corner,slow fast,$(call handoff_results,rev2)/6_final_$(corner).spef)
 	mkdir -p $(HANDOFF_DIR)/copy_paths/work
 	$(foreach corner,slow fast, \
 	    REVISION=rev2 CORNERS=$(corner) MODE=func SDC_FILE=$(handoff_sdc_func) COPY_RECORD=$(handoff_copy_record) \
-	    DEF_FILE=$(call handoff_results,rev2)/6_final.def SPEF_FILE=$(call handoff_results,rev2)/6_final.spef \
+	    DEF_FILE=$(call handoff_results,rev2)/6_final.def SPEF_PREFIX=$(call handoff_results,rev2)/6_final \
 	    WORK_DIR=$(HANDOFF_DIR)/copy_paths/work FREE_TEST_PINS=0 \
 	    $(OPENROAD_EXE) -no_init -threads $(HANDOFF_THREADS) -exit scripts/handoff_views.tcl \
 	        >$(HANDOFF_DIR)/copy_paths/$(corner).log 2>&1 || { tail -n 5 $(HANDOFF_DIR)/copy_paths/$(corner).log; exit 1; };)

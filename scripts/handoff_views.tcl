@@ -12,9 +12,10 @@ foreach corner $corners {
     }
 }
 
+# Each corner reads its own parasitics (scripts/extract_corners.tcl)
 read_def $::env(DEF_FILE)
 foreach corner $corners {
-    read_spef -corner $corner $::env(SPEF_FILE)
+    read_spef -corner $corner $::env(SPEF_PREFIX)_$corner.spef
 }
 
 # Constraints
