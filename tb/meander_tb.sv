@@ -1360,6 +1360,22 @@ module meander_tb;
     #(DRIVE_NS / 2.0);
     adc_rst_n = 1'b1;
     release_id = 2;
+    fork
+      measure_adc_restart();
+    join_none
+  endtask
+
+  // ADC cycles from the release of adc_rst_n to the first cycle with
+  // s_axis_adc_tready high
+  int adc_restart_cycles = -1;
+
+  task automatic measure_adc_restart();
+    int cycles = 0;
+    do begin
+      @(negedge adc_clk);
+      cycles++;
+    end while (s_axis_adc_tready !== 1'b1 && cycles < 200);
+    adc_restart_cycles = cycles;
   endtask
 
   task automatic run_reset_adc();
@@ -1370,6 +1386,18 @@ module meander_tb;
     join
     drain();
     expect_counters();
+    $display("%s: s_axis_adc_tready rose %0d ADC cycles after the reset", test_name, adc_restart_cycles);
+    // The write side may take samples only after the read side has run
+    // again (specification, "Resets"). Its own restart takes 8 ADC cycles:
+    // 2 in the reset synchronizer, 2 until it sees the read side stopped, 3
+    // to clear and settle its pointer and 1 for tready's register. The read
+    // side then needs 2 core cycles to see it running and 1 to end its stop,
+    // which the write side sees 2 ADC cycles later: at least 12 ADC cycles
+    // in all, 11 with a cycle of phase between the clocks.
+    if (adc_restart_cycles < 11) begin
+      fail($sformatf("s_axis_adc_tready rose %0d ADC cycles after the ADC reset, before the read side can run again",
+                     adc_restart_cycles));
+    end
   endtask
 
   task automatic reset_axil_in_sweep();
@@ -1432,6 +1460,83 @@ module meander_tb;
     expect_register(ADDRESS_SWEEPS, 32'd2);
   endtask
 
+  // Bus values just ahead of each host edge, for the standing-write runs
+  logic host_edge_bvalid [$];
+
+  always @(posedge core_clk) begin
+    if (axil_phase === 1'b1) begin
+      host_edge_bvalid.push_back(s_axil_bvalid);
+    end
+  end
+
+  // A host reset that clears a write's response before the core takes the
+  // write up cancels it (specification, "Resets": a transaction in progress
+  // is dropped). The core takes a write up on the first host edge after its
+  // response rises, and acts only if the response still stands there. The
+  // reset is asserted 0 to 7 core cycles after the write's handshake, so that
+  // it takes effect before the response, between the response and the
+  // take-up, and after the take-up. Each floor written differs from the one
+  // before, and FADE_FLOOR must hold the new one exactly when the response
+  // stood at a host edge.
+  task automatic reset_axil_standing_writes();
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [15:0] floor;
+    logic [15:0] written;
+    bit stood;
+    bit cancelled = 1'b0;
+    bit taken = 1'b0;
+    string outcome = "";
+    axil_read(ADDRESS_FADE_FLOOR, data, response);
+    floor = data[15:0];
+    for (int offset = 0; offset < 8; offset++) begin
+      written = 16'h5A00 + 16'(offset);
+      s_axil_bready = 1'b0;
+      write_issue(ADDRESS_FADE_FLOOR, {16'h0000, written}, 4'hF);
+      host_edge_bvalid.delete();
+      repeat (offset) @(posedge core_clk);
+      #(RESET_SKEW_NS);
+      axil_rst_n = 1'b0;
+      core_edges(12);
+      stood = 1'b0;
+      foreach (host_edge_bvalid[i]) begin
+        if (host_edge_bvalid[i] === 1'b1) begin
+          stood = 1'b1;
+        end
+      end
+      outstanding = 0;
+      write_responses.delete();
+      read_responses.delete();
+      s_axil_bready = 1'b1;
+      host_edge();
+      axil_rst_n = 1'b1;
+      core_edges(4);
+      axil_read(ADDRESS_FADE_FLOOR, data, response);
+      if (stood) begin
+        taken = 1'b1;
+        floor = written;
+      end
+      else begin
+        cancelled = 1'b1;
+      end
+      if (stood) begin
+        outcome = {outcome, $sformatf(" %0d:taken", offset)};
+      end
+      else begin
+        outcome = {outcome, $sformatf(" %0d:cancelled", offset)};
+      end
+      if (response !== OKAY || data !== {16'h0000, floor}) begin
+        fail($sformatf("host reset %0d core cycles after a write of %04h, response standing at a host edge %0d: FADE_FLOOR %08h (%b), expected %04h",
+                       offset, written, stood, data, response, floor));
+      end
+    end
+    $display("%s: standing writes before a host reset: %s", test_name, outcome);
+    if (!taken || !cancelled) begin
+      fail($sformatf("standing writes: %s taken, %s cancelled by the host reset",
+                     taken ? "some" : "none", cancelled ? "some" : "none"));
+    end
+  endtask
+
   task automatic run_reset_axil();
     start_sweeps();
     fork
@@ -1440,6 +1545,7 @@ module meander_tb;
     join
     drain();
     expect_counters();
+    reset_axil_standing_writes();
   endtask
 
   function automatic int find_block(input int sweep, input int subsweep);
