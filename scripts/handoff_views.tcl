@@ -191,8 +191,8 @@ if {[info exists ::env(TIMING_MODEL)]} {
     set library [read $source]
     close $source
 
-    set comment "Revision $::env(REVISION), corner $corner. Wires from meander.spef,\
-                 the routed layout's one extraction, which every corner of this revision shares."
+    set comment "Revision $::env(REVISION), corner $corner. Wires from meander_$corner.spef,\
+                 the routed layout's extraction scaled to this corner."
     if {![regsub {comment( *): "";} $library "comment\\1: \"$comment\";" library]} {
         error "no empty library comment in $written to hold the parasitics note"
     }
