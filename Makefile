@@ -69,8 +69,8 @@ CI_LOG := $(BUILD)/ci
 
 # The three released layouts are built one after the other, since the late
 # change and revision 2 are edits of the routed layout before them, and the
-# derivative's beside them. The four sets of checks then run side by side,
-# on a quarter of the cores each. A released layout that equals its digest
+# derivative's beside them. The released layouts' three sets of checks then
+# run side by side, on a quarter of the cores each. A released layout that equals its digest
 # is release 1.2's, whose layout checks passed in its sign-off run, so only
 # one that differs is checked again.
 CI_LAYOUT_CORES ?= $(shell echo $$(( $$(nproc) / 4 > 0 ? $$(nproc) / 4 : 1 )))
@@ -78,6 +78,8 @@ CI_LAYOUT_CORES ?= $(shell echo $$(( $$(nproc) / 4 > 0 ? $$(nproc) / 4 : 1 )))
 # The derivative's layout checks are the only layout checks left when the
 # released layouts equal their digests, and the other three sets end some
 # fifteen minutes before them on a quarter of the cores, so they get half.
+# They start as soon as the derivative's layout is built, beside the
+# released layouts and the digest comparison.
 CI_SINGLE_LAYOUT_CORES ?= $(shell echo $$(( $$(nproc) / 2 > 0 ? $$(nproc) / 2 : 1 )))
 ci_differs = grep -qx $(1) $(RELEASE_DIR)/differ
 
@@ -98,25 +100,37 @@ ci:
 	echo "CI: $$(( ($$(date +%s) - started) / 60 )) min"; \
 	exit $$status
 
+# The function half's three parts share no files and run side by side:
+# sign-off's function checks on the base, which take the longest, the
+# four-state checks, and the revisions' unit benches with their bad-input
+# runs. Each part runs to its end, and any part failing fails the half.
 ci-function:
 	python3 model/test_model.py
+	$(MAKE) -k -j 3 --output-sync=target ci-function-signoff ci-function-four-state ci-function-units
+
+.PHONY: ci-function-signoff ci-function-four-state ci-function-units
+
+ci-function-signoff:
+	signoff run signoff/meander.toml -j $(CI_FUNCTION_CORES) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci_function
+
+ci-function-four-state:
 	$(MAKE) single-model
 	$(MAKE) four-state four-state-bench
-	signoff run signoff/meander.toml -j $(CI_FUNCTION_CORES) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci_function
-	$(MAKE) eco-units eco-units-bad rev2-units rev2-units-bad rev2-bench-bad single-bench-bad
+
+ci-function-units:
+	$(MAKE) -k eco-units eco-units-bad rev2-units rev2-units-bad rev2-bench-bad single-bench-bad
 
 ci-layouts:
 	$(MAKE) synth single-synth
-	$(MAKE) ci-single-layout >$(CI_LOG)/single_layout.log 2>&1 & \
+	{ $(MAKE) ci-single-layout && $(MAKE) ci-single-checks; } >$(CI_LOG)/single_layout.log 2>&1 & \
 	single=$$!; \
 	status=0; \
-	$(MAKE) ci-released-layouts || status=1; \
-	wait $$single || { status=1; echo "CI: the derivative's layout failed" >&2; }; \
-	echo "CI: the derivative's layout, log $(CI_LOG)/single_layout.log:"; \
+	{ $(MAKE) ci-released-layouts && $(MAKE) release-digests release-digests-bad && \
+	  $(MAKE) -j 3 --output-sync=target ci-base-checks ci-eco-checks ci-rev2-checks; } || status=1; \
+	wait $$single || { status=1; echo "CI: the derivative's layout or its checks failed" >&2; }; \
+	echo "CI: the derivative's layout and checks, log $(CI_LOG)/single_layout.log:"; \
 	cat $(CI_LOG)/single_layout.log; \
 	exit $$status
-	$(MAKE) release-digests release-digests-bad
-	$(MAKE) -j 4 --output-sync=target ci-base-checks ci-eco-checks ci-rev2-checks ci-single-checks
 
 # These two run side by side as separate make calls, without a shared job
 # server, because the layout flow's make takes one goal at a time.
