@@ -769,3 +769,20 @@ check's 20 um. The derivative therefore legalizes first and then gives each
 tie the free site nearest its gate (``flow/single/ties.tcl``, before the
 flow's detailed placement). The 17 scan chains hold 374 or 375 flops each
 on ``core_clk``.
+
+Fixed from release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's outline, pins, macro places and grid are fixed from release
+1.3, as the base's were at RTL freeze. The outline is a locked goal
+(``die_area_um2`` at most 2,258,400 um2) and stands in ``flow/single/config.mk``.
+``flow/single/pin_footprint.tsv`` lists every signal pin of the placed layout
+(layer, centre and size) and ``flow/single/macro_places.tsv`` every macro's
+origin and orientation and every TopMetal1 strap of the grid (centre, width,
+extent); ``make single-places`` wrote both from the layout of commit 077e5f9,
+whose flow sets the vias to the technology LEF's resistance (run R21). The
+floorplan check holds the placed layout to both tables, in both directions,
+and the floorplan to the macro table (its pins are placed after the first
+placement). The flow reads neither table: it still places the pins by
+interface, which gives these places as long as the netlist and the
+placement ahead of the pins stay as they are.

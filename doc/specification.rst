@@ -654,6 +654,15 @@ Two RTL changes were made after the freeze, each with its reason:
   verification notes, *Four-state testbench*). The RTL itself is unchanged by
   this.
 
+The single-engine derivative's RTL (revision 2's sources at one engine, with
+``rtl/``, ``eco/`` and ``single/`` as at commit 708ae65) is frozen from release
+1.3's second part, together with its outline, pins, macro places and grid. A
+later change to ``rtl/``, ``eco/`` or ``single/`` needs a reason from a
+report, a review or a failing test, and is listed here. None has been made.
+The testbench gained two checks in release 1.3 (``reset_adc`` and
+``reset_axil``, see the testbench notes), which reach every level through the
+bench patches without a change to them.
+
 Revision field
 --------------
 

@@ -343,17 +343,36 @@ single_floorplan_check = DEF_FILE=$(1) \
     LEF_FILES="$(flow_lefs)" \
     $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
+# The pins are placed after the first placement, so the pin table is held
+# on the placed layout alone.
 single-check-floorplan: $(single_results)/2_floorplan.def $(single_results)/3_place.def
-	for def in $^; do \
-	    $(call single_floorplan_check,$$def) || exit 1; \
-	done
+	PIN_TABLE_SKIP=1 $(call single_floorplan_check,$(single_results)/2_floorplan.def)
+	$(call single_floorplan_check,$(single_results)/3_place.def)
 
-# The check must fail on a derivative whose third delay line is turned a quarter
+# The tables of pins, macro places and straps that the derivative's floorplan
+# check holds it to, written from its layout. Run only to fix a new floorplan.
+.PHONY: single-places
+single-places: $(single_results)/3_place.def $(single_results)/6_final.def
+	DEF_FILE=$(single_results)/3_place.def FOOTPRINT_FILE=flow/single/pin_footprint.tsv \
+	    FOOTPRINT_SOURCE="the derivative's placed layout" LEF_FILES="$(flow_lefs)" \
+	    $(OPENROAD) -no_init -exit scripts/pin_footprint.tcl
+	DEF_FILE=$(single_results)/6_final.def PLACES_FILE=flow/single/macro_places.tsv \
+	    PLACES_SOURCE="the derivative's routed layout" LEF_FILES="$(flow_lefs)" \
+	    $(OPENROAD) -no_init -exit scripts/macro_places.tcl
+
+# The check must fail on a derivative whose third delay line is turned a
+# quarter, for its orientation and against the table of places, and on one
+# whose adc_clk pin has moved by two tracks
 single-check-floorplan-bad: $(single_results)/3_place.def
 	python3 tests/cases/floorplan_bad/rotate_macro.py $< $(FLOW_BUILD)/single_floorplan_bad.def \
 	    u_engine0.u_fft.u_delay64.u_macro
 	! $(call single_floorplan_check,$(FLOW_BUILD)/single_floorplan_bad.def) | tee $(FLOW_BUILD)/single_floorplan_bad.log
 	grep -q '^FAIL u_engine0.u_fft.u_delay64.u_macro is R[0-9]*, not R0 or MX' $(FLOW_BUILD)/single_floorplan_bad.log
+	grep -q '^FAIL not in the layout as listed: macro u_engine0.u_fft.u_delay64.u_macro ' \
+	    $(FLOW_BUILD)/single_floorplan_bad.log
+	python3 tests/cases/floorplan_bad/move_pin.py $< $(FLOW_BUILD)/single_pin_bad.def adc_clk
+	! $(call single_floorplan_check,$(FLOW_BUILD)/single_pin_bad.def) | tee $(FLOW_BUILD)/single_pin_bad.log
+	grep -q '^FAIL pin adc_clk is at ' $(FLOW_BUILD)/single_pin_bad.log
 
 # Release 1.2
 # The three released layouts are compared with digests of every component

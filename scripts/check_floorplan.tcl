@@ -77,10 +77,15 @@ foreach {name box} [list DIE_AREA $die CORE_AREA $core] {
 # Every signal pin keeps the layer, centre and size of the pin table. A
 # variant without a table places its pins by edge, which the placed layout's
 # check of pin edges covers.
+# A variant that places its pins after the first placement has no pins in
+# place at the floorplan, so its check there sets PIN_TABLE_SKIP.
 set footprint [string map [list {$(FLOW_DIR)} [file dirname [lindex $::env(FLOW_CONFIG) 0]]] \
     [dict get $settings PIN_FOOTPRINT]]
 if {$footprint eq ""} {
     puts "Pins: no pin table, placed by edge"
+    set table ""
+} elseif {[info exists ::env(PIN_TABLE_SKIP)] && $::env(PIN_TABLE_SKIP) eq "1"} {
+    puts "Pins: not placed yet, the pin table is checked on the placed layout"
     set table ""
 } else {
     set table [open $footprint]
@@ -122,6 +127,61 @@ foreach port [$block getBTerms] {
 }
 if {$table ne "" && $listed != $signal_ports} {
     fail "the pin table lists $listed pins, the layout has $signal_ports"
+}
+
+# Macro places and grid
+# A variant whose floorplan is fixed lists each macro's place and each
+# TopMetal1 strap in a table (scripts/macro_places.tcl). Each must be in the
+# layout as listed, and the layout may hold no macro or strap that the table
+# lacks.
+if {[dict exists $settings MACRO_PLACES] && [dict get $settings MACRO_PLACES] ne ""} {
+    set places_file [string map [list {$(FLOW_DIR)} [file dirname [lindex $::env(FLOW_CONFIG) 0]]] \
+        [dict get $settings MACRO_PLACES]]
+    set actual_places {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lassign [$inst getOrigin] x y
+            lappend actual_places [format "macro\t%s\t%s\t%.3f\t%.3f\t%s\t-" [$inst getName] \
+                [[$inst getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$inst getOrient]]
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        foreach wire [$net getSWires] {
+            foreach box [$wire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} {
+                    continue
+                }
+                lappend actual_places [format "strap\t%s\tTopMetal1\t%.3f\t%.3f\t%.3f\t%.3f" [$net getName] \
+                    [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMin] / double($dbu)}] \
+                    [expr {[$box getDX] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+            }
+        }
+    }
+    set listed_places {}
+    set places [open $places_file]
+    while {[gets $places line] >= 0} {
+        if {[string match "#*" $line] || [string match "kind\t*" $line] || $line eq ""} {
+            continue
+        }
+        lappend listed_places $line
+    }
+    close $places
+    set missing 0
+    foreach line $listed_places {
+        if {[lsearch -exact $actual_places $line] < 0} {
+            fail "not in the layout as listed: [string map {\t " "} $line]"
+            incr missing
+        }
+    }
+    foreach line $actual_places {
+        if {[lsearch -exact $listed_places $line] < 0} {
+            fail "not in the table of places: [string map {\t " "} $line]"
+        }
+    }
+    puts "Macro places and straps: [llength $listed_places] listed, [llength $actual_places] in the layout, $missing missing"
 }
 
 # Revision field

@@ -16,9 +16,13 @@ export UTILIZATION_TARGET = 63
 export POST_FLOORPLAN_TCL = $(SINGLE_DIR)/floorplan.tcl
 
 # Pins are placed by interface and edge after the first placement, so the
-# base's pin table is not used.
+# base's pin table is not used. From release 1.3 the pins, the macro places
+# and the grid are fixed: the floorplan check holds the layout to the tables
+# below, written from release 1.3's layout (make single-places), while the
+# flow still places the pins as it did then. The flow reads neither table.
 export FOOTPRINT_TCL =
-export PIN_FOOTPRINT =
+export PIN_FOOTPRINT = $(FLOW_DIR)/single/pin_footprint.tsv
+export MACRO_PLACES = $(FLOW_DIR)/single/macro_places.tsv
 export IO_CONSTRAINTS = $(SINGLE_DIR)/pins.tcl
 
 # Parasitics
