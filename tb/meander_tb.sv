@@ -1287,6 +1287,9 @@ module meander_tb;
     // A read of CTRL is offered in the first cycle after the reset.
     host_edge();
     core_rst_n = 1'b1;
+    fork
+      measure_core_restart();
+    join_none
     read_issue(ADDRESS_CTRL, 1'b1);
     read_finish(ADDRESS_CTRL, data, response);
     if (response !== OKAY || data !== 32'h0) begin
@@ -1306,6 +1309,19 @@ module meander_tb;
     repeat (2) @(posedge adc_clk);
     #(DRIVE_NS);
     refused_after_reset = refused_cycles;
+  endtask
+
+  // Core cycles from the release of core_rst_n to the first cycle with
+  // s_axil_arready high
+  int core_restart_cycles = -1;
+
+  task automatic measure_core_restart();
+    int cycles = 0;
+    do begin
+      @(negedge core_clk);
+      cycles++;
+    end while (s_axil_arready !== 1'b1 && cycles < 200);
+    core_restart_cycles = cycles;
   endtask
 
   task automatic reset_core_restart();
@@ -1329,6 +1345,16 @@ module meander_tb;
     join
     drain();
     expect_counters();
+    $display("%s: s_axil_arready rose %0d core cycles after the reset", test_name, core_restart_cycles);
+    // The release comes just after a host edge. The core reset's
+    // synchronizer releases the core on the second core edge, the host
+    // reset's synchronizer, which the core reset holds, on the fourth, and
+    // arready rises on the next host edge, the sixth core edge, so it is
+    // first seen high in the seventh cycle (specification, "Resets").
+    if (core_restart_cycles < 7) begin
+      fail($sformatf("s_axil_arready rose %0d core cycles after the core reset, before its synchronizers let go",
+                     core_restart_cycles));
+    end
   endtask
 
   bit adc_reset_checked = 1'b0;
@@ -1387,15 +1413,17 @@ module meander_tb;
     drain();
     expect_counters();
     $display("%s: s_axis_adc_tready rose %0d ADC cycles after the reset", test_name, adc_restart_cycles);
-    // The write side may take samples only after the read side has run
-    // again (specification, "Resets"). Its own restart takes 8 ADC cycles:
-    // 2 in the reset synchronizer, 2 until it sees the read side stopped, 3
-    // to clear and settle its pointer and 1 for tready's register. The read
-    // side then needs 2 core cycles to see it running and 1 to end its stop,
-    // which the write side sees 2 ADC cycles later: at least 12 ADC cycles
-    // in all, 11 with a cycle of phase between the clocks.
-    if (adc_restart_cycles < 11) begin
-      fail($sformatf("s_axis_adc_tready rose %0d ADC cycles after the ADC reset, before the read side can run again",
+    // The write side may take samples only after its reset synchronizer
+    // and the read side have run again (specification, "Resets"). From the
+    // release, 2 ADC edges pass in the reset synchronizer, 2 until the
+    // write side sees the read side stopped and 3 to clear and settle its
+    // pointer; running rises on the seventh. The read side sees it on its
+    // second core edge and ends its stop on the third, 15.4 to 23.1 ns after
+    // that ADC edge, and the write side sees the end 2 ADC edges after the
+    // next ADC edge, so tready rises on the 11th or 12th ADC edge and is
+    // first seen low-high at the 12th or 13th ADC cycle.
+    if (adc_restart_cycles < 12) begin
+      fail($sformatf("s_axis_adc_tready rose %0d ADC cycles after the ADC reset, before its reset synchronizer and the read side let it",
                      adc_restart_cycles));
     end
   endtask
