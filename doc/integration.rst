@@ -72,7 +72,11 @@ files source no script and read no environment variable. Read alone on the
 routed layout, one corner per session, they give the same worst setup and hold
 slack for every clock as the block's own constraints, within 1.2 ps on both
 revisions of R15, 2.3 ps on revision 2's layout of R18 and 1.5 ps on those of
-R12 (``make handoff`` fails beyond 5 ps).
+R12. Since the views read each corner's own parasitics (run R21), the three
+revisions agree within 2.1 ps and the derivative within 11.3 ps (its
+AXI4-Lite setup at the slow corner, where the register nearest the mean at
+all three corners lies furthest from the slow corner's mean); ``make
+handoff`` fails beyond 15 ps (5 ps before R21).
 
 Latency
 -------
@@ -209,8 +213,10 @@ layout.
        the block
    * - ``meander.v``
      - routed netlist
-   * - ``meander.spef``
-     - parasitics of the routed layout
+   * - ``meander_slow.spef``, ``meander_typ.spef``, ``meander_fast.spef``
+     - parasitics of the routed layout at each corner: one extraction with
+       the technology LEF's via resistances, its capacitance scaled by 1.12,
+       1 and 0.88 as sign-off scales it
    * - ``meander_slow.lib``, ``meander_typ.lib``, ``meander_fast.lib``
      - timing models of the functional mode at 1.08 V and 125 C, 1.20 V and
        25 C, and 1.32 V and -40 C (the kit's SRAM views at -55 C)
@@ -271,7 +277,7 @@ CRPR). At the chip, the capturing register is outside the block and shares
 only the path up to ``core_clk`` or ``adc_clk``. The flat session therefore
 also times the ports without CRPR, and the check judges the residual, the
 model's slack minus that flat slack. The target fails when a residual is
-above 10 ps (optimistic) or below -25 ps (pessimistic), when a port has a slack
+above 15 ps (optimistic; 10 ps before run R21) or below -25 ps (pessimistic), when a port has a slack
 on one side only, or when a group or direction has no port compared. The
 pessimism bound lies below the 34 to 223 ps by which each group's inputs moved
 when the derate was left out of both sides, and it leaves room for the few
@@ -323,19 +329,23 @@ CRPR alone, up to 0.18 ns for AXI4-Lite at the slow corner, whose registers
 share the gated clock with the reference register. Without CRPR, every
 residual lies between -6.1 and +5.4 ps on all three revisions. An earlier build of
 release 1.1 reached +6.8 ps on input hold at ``s_axis_adc_tvalid`` and
-``axil_phase``, so the check allows 10 ps of optimism. On release 1.0's base
+``axil_phase``, so the check allowed 10 ps of optimism up to release 1.2. On release 1.0's base
 layout, rebuilt from tag v1.0, the residuals lay between -4 and +3.3 ps.
 
-Every model rests on the parasitics in ``meander.spef``, one extraction of the
-routed layout, and its library comment says so. The layout flow's platform
-for IHP SG13G2 has a single set of RC rules, so the fast and slow views use
-the same wires (the same SPEF) and differ only in the corner of their cells. The
-PDK also carries minimum, nominal and maximum rule files made from Magic's
-technology file, but their nominal set is not the one that the layout was
-extracted with, so we left them out. Sign-off times the block's slow and fast
-corners on wires of its own. On the base revision of R15 it found 0.612 ns of
-setup slack at the slow corner, where the flow's report on the wires of these
-views gives 0.64 ns.
+The table above is from the flow's single nominal SPEF, as release 1.1 and
+1.2 were handed over. Since run R21 each model rests on the parasitics of its
+own corner (``meander_slow.spef`` and so on), and its library comment says
+so. These are extracted from the routed DEF with the technology LEF's via
+resistances, where the flow's platform sets them ten times lower, and scaled
+as sign-off scales its own: the capacitance by 1.12 at the slow corner and
+0.88 at the fast. On revision 2's copy paths this moved the flow's reading
+from +0.862 ns to +0.305 ns, where sign-off reads +0.332 ns (R21). With these
+parasitics, every residual of the comparison lies between -12.4 and +11.0 ps
+on the three revisions and between -11.9 and +9.7 ps on the derivative (R21,
+``make handoff``). The largest optimism, +11.0 ps in input hold at
+``axil_phase`` at the slow corner, is one long net whose resistance flat
+timing sees and the model's lumped pin load does not, so the check now allows
+15 ps of optimism.
 
 Metal fill and density belong to the chip. The block's GDS has no fill, and
 its density was not checked on the block alone.
@@ -420,11 +430,56 @@ interleave, ``CONFIG`` reads 0x0201, and ``WINDOW1`` answers DECERR (see the
 specification, "Single-engine derivative", and the interface description's
 output order).
 
-Its die is 1,832.64 x 1,232.28 um. The pins keep ``meander``'s edges (ADC
+What differs from ``meander`` at the ports is the content, not the ports:
+the same port list, widths, clocks, resets, modes and budgets. The phase
+stream carries 256 words per processed sub-sweep, one processed sub-sweep
+for every 512 ADC samples (the even ones; the odd ones are framed and
+dropped), so its average rate is half of ``meander``'s. Words carry only even
+sub-sweep numbers in their tag, and the sub-sweeps leave one after the other,
+never interleaved. ``CONFIG`` reads 0x0201 (one engine, revision 2),
+``REFERENCE_VALID`` sets only its even bits, ``WINDOW1`` answers DECERR and
+``WINDOW0`` is the only window table. The latency offset is the same,
+``LATENCY_CYCLES`` = 584 core cycles within two, from the ADC handshake of a
+processed sub-sweep's last sample to the output handshake of its bin 255.
+
+Outline, pins and grid
+~~~~~~~~~~~~~~~~~~~~~~
+
+The die is 1,832.64 x 1,232.28 um (2,258,325.6 um2), with the core at
+10.08, 11.34 to 1,822.56, 1,220.94 um. It is fixed from release 1.3, as are
+the pins, the macro places and the grid; the floorplan check holds them
+(``make single-check-floorplan``). The pins keep ``meander``'s edges (ADC
 stream west, phase stream east, AXI4-Lite, clocks and resets north, scan
 south), but they lie on the derivative's own stretches of those edges, found
-from its macros, not at ``meander``'s places. The block expects the same
-chip grid as ``meander``. Its feed points are in
-``signoff/meander_single_power.toml``, 192 on each rail, and its drop at
-the workload's power is 0.089% on VDD and 0.081% on VSS (R20). Hand-off
-views of the derivative follow with its release.
+from its macros, not at ``meander``'s places: take each pin's place from the
+LEF abstract of the hand-off.
+
+The supply pins are vertical TopMetal1 straps, 2.2 um wide, over the full
+height of the die: VSS centred at x = 23.68 um + 75.6 k and VDD at
+x = 61.48 um + 75.6 k (k = 0 to 23), 24 straps of each net. The block
+expects the same chip grid as ``meander``: horizontal TopMetal2 straps,
+10 um wide, VDD centred at y = 30 um + 150 k and VSS at y = 105 um + 150 k,
+here k = 0 to 7, landing on every TopMetal1 strap of the same net that they
+cross. That gives 192 feed points on each rail, listed in
+``signoff/meander_single_power.toml``. Sign-off's static drop from them,
+at the workload's power and the typical corner, is 0.089% on VDD and 0.081%
+on VSS (R20). The block's share of the 3% limit is 0.5% per rail, as for
+``meander``, which leaves 2.5% per rail to the chip's grid up to the
+crossings.
+
+Clocks and resets are ``meander``'s: ``core_clk`` at 130 MHz, ``adc_clk`` at
+125 MHz, the AXI4-Lite interface on ``core_clk`` gated by ``axil_phase``, and
+the three active-low resets with the same rules, including that
+``test_mode`` changes only while the resets are asserted.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff`` writes the derivative's views into
+``build/handoff/single/``, the same set of files as for each revision (GDS,
+LEF abstract, routed netlist, SPEF at each corner, Liberty models at the
+slow, typical and fast corners, and the SDC of each mode with resolved port
+delays), each model compared with flat timing of the routed layout as for
+``meander``. The library names carry ``single`` (for example
+``meander_single_slow``). The views of the derivative must not be mixed
+with ``meander``'s.

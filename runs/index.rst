@@ -233,6 +233,20 @@ decided something is listed beside its row.
      - 0.804
      - :doc:`r20_single_first_pass`
 
+   * - R21
+     - 077e5f9 (derivative), dbcf22d (released layouts)
+     - ``meander_single`` routed again with the vias at the LEF's
+       resistance; sign-off's slack, electrical, clocks, routing and antenna
+       checks; flow and sign-off timing compared; review draws of mutants
+       before and after two new bench checks
+     - +0.739
+     - 0
+     - +0.028 (fast)
+     - 0
+     - 0 (router)
+     - n/a
+     - :doc:`r21_timing_correlation`
+
 ``signoff.csv`` holds the figures that sign-off recorded in R18.
 ``floorplan.png`` shows the placed base layout of R15 with its spare cells
 and ``layout.png`` the routed base layout of R15, which R18 rebuilt

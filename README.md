@@ -164,7 +164,7 @@ equivalence run on the tools that `tools/README.rst` lists.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, in two halves side by side: the model's self-checks at two engines and at one, the four-state reset and top-bench checks, sign-off's lock, design, bench, mutant and coverage checks and the unit benches of revisions 1 and 2 with their bad-input runs, and the derivative's floor-edge run on revision 1's RTL; beside them synthesis, the flow to GDS of the three revisions and of the derivative side by side, the floorplan checks, revision 1's base-layer digest, revision 2's mask list, the released layouts against release 1.2's digests, and then, side by side on a quarter of the cores each (half for the derivative's layout checks), the base revision's early sign-off check and equivalence, the bench and equivalence of revisions 1 and 2, each released layout's layout checks where its digest differs, and the derivative's bench, early and layout checks and equivalence, each bad-input check included |
+| `make ci` | the test command, in two halves side by side. The function half runs the model's self-checks at two engines and at one, then three parts at once: sign-off's lock, design, bench, mutant and coverage checks on the base; the four-state reset and top-bench checks; and the unit benches of revisions 1 and 2 with their bad-input runs and the derivative's floor-edge run on revision 1's RTL. The layout half runs synthesis and the flow to GDS of the three revisions, with the derivative's layout beside them followed at once by its bench, early and layout checks (on half of the cores) and equivalence; after the released layouts come the floorplan checks, revision 1's base-layer digest, revision 2's mask list, the released layouts against release 1.2's digests, and then, side by side on a quarter of the cores each, the base revision's early sign-off check and equivalence, the bench and equivalence of revisions 1 and 2, and each released layout's layout checks where its digest differs, each bad-input check included |
 | `make synth` | synthesis into `build/synth/` |
 | `make cells` | cell count by unit |
 | `make place`, `make layout` | the flow through detailed placement, or to GDS |
@@ -177,10 +177,11 @@ equivalence run on the tools that `tools/README.rst` lists.
 | `make rev2-equiv`, `make rev2-units`, `make rev2-units-bad`, `make rev2-checks` | equivalence of revision 2's netlist with its RTL, its unit benches, the phase bench on five broken copies of the fade floor's copy, and the own checks on its layout |
 | `make rev1-base-check`, `make rev2-masks` | revision 1's base layers against the committed digest, and revision 2's mask list |
 | `make rev2-spares` | free spares of revision 1's layout by phase unit, clock branch and distance, and revision 2's copy flops with their clocks and distances |
-| `make rev2-copy-paths` | the worst setup and hold paths into and out of revision 2's copy flops, one timing session a corner on the flow's extraction |
-| `make handoff` | hand-off views of the three revisions in `build/handoff/base/`, `build/handoff/eco/` and `build/handoff/rev2/` |
+| `make rev2-copy-paths` | the worst setup and hold paths into and out of revision 2's copy flops, one timing session a corner on the parasitics of that corner |
+| `make handoff` | hand-off views of the three revisions and of the derivative in `build/handoff/base/`, `build/handoff/eco/`, `build/handoff/rev2/` and `build/handoff/single/` |
 | `make single-sources`, `make single-synth`, `make single-cells` | the derivative's copy of the sources at one engine in `build/single/src/`, its synthesis and its cell count by unit |
 | `make single-layout`, `make single-check-floorplan`, `make single-density` | the derivative's flow to GDS, its floorplan check, and the density of each region and half of its placed layout |
+| `make DIR/6_final_slow.spef` (and `_typ`, `_fast`) | a routed layout's parasitics at one corner, as the clock tree check, the hand-off and the copy-path report read them |
 | `make single-equiv`, `make single-checks`, `make single-bench-bad` | the derivative's equivalence, its own checks on its layout, and its floor-edge run on revision 1's RTL, which must fail |
 | `make release-digests`, `make release-digests-check` | the released layouts against release 1.2's digests, listing the revisions that differ, or failing on any |
 | `make units` | the unit testbenches |
