@@ -469,45 +469,79 @@ exited 1.
    * - the copy loses bit 13, which only the floors from 8,192 up carry
      - fail with 489 errors
 
-Review draws of mutants on revision 2
--------------------------------------
+Review draws of mutants on revision 2 and the derivative
+--------------------------------------------------------
 
-``signoff run signoff/meander_rev2.toml --only mutants --seed N`` ran with
-seeds 1 and 2, on seven cores each, in the clone of commit da0a144 (with the
-change of a35b925) in which CI was measured for R19. A review draw is no
-sign-off, and the default draw passes, but a weakness that it shows is
-listed here.
+``signoff run signoff/meander_rev2.toml --only mutants --seed N`` and the
+same for ``signoff/meander_single.toml`` ran with seeds 1 and 2 on two cores
+each in run R21 (sign-off 1.6d), before and after the bench gained three
+checks: a host reset against a write whose response is held, 0 to 7 core
+cycles after its handshake (``reset_axil``), the length of the ADC side's
+restart after an ADC reset (``reset_adc``, at least 12 ADC cycles) and that
+of the host side's after a core reset (``reset_core``, at least 7 core
+cycles). Each check was first seen to fail in the four-state simulator on the
+mutants that it is for (run R21 lists them). A review draw is no sign-off,
+and the default draw passes on every configuration. The "before" runs used
+commit 4a03933 (revision 2 in the project's checkout, the derivative in a
+clone), the "after" runs commit c95612a, with the same RTL.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 30 55
+   :widths: 16 8 22 22 32
 
-   * - Seed
-     - Result
-     - Survivors
-   * - 1
-     - fail: 25 of 30 caught over all modules (at least 85% required, 3 set
-       aside by rule); 19 of 20 in control logic
-     - ``reset_sync``: ``test_mode`` stuck at 1 in the read pointer's
-       synchronizer reset; ``cordic``: stage 7's valid left out of ``busy``;
-       never reset: ``engine.table_request_held``, ``framer.step``,
-       ``framer.clear_references``, ``window.out_keep`` (control)
-   * - 2
-     - pass: 26 of 30 (2 proved equivalent); 16 of 20 in control logic (1
-       set aside)
-     - ``packer``: bit 1 of the room constant inverted; ``window``:
-       ``host_capture`` never reset; ``input_fifo``: ``stopped_seen`` stuck
-       at 0 in ``tready`` and ``~stopped_seen`` stuck at 1; ``cordic_stage``:
-       stage 7's tag bit 8 stuck at 1; ``registers``: the table request's
-       select bit stuck at 1 and ``~request_write`` stuck at 1 in
-       ``request_answered``; ``engine``: ``clock_hold`` stuck at 1
+   * - Configuration
+     - Seed
+     - Before: all, control
+     - After: all, control
+     - Survivors after
+   * - ``meander-rev2``
+     - 1
+     - 26 of 30, 19 of 20 (pass)
+     - 27 of 30, 19 of 20 (pass)
+     - caught now: the ADC reset's synchronizer bypassed (``reset_adc``);
+       equivalent: ``table_request_held``, ``framer.step`` and
+       ``window.out_keep`` never reset; stays: CORDIC stage 7's valid in
+       ``busy``
+   * - ``meander-rev2``
+     - 2
+     - 26 of 30, 16 of 20 (pass)
+     - 27 of 30, 17 of 20 (pass)
+     - caught now: ``stopped_seen`` in tready's room-for-one branch
+       (``reset_adc``), ``request_answered`` (``reset_axil``); equivalent:
+       ``host_capture`` never reset, engine 1's CORDIC tag bit 8, the read
+       request's select bit, engine 1's ``clock_hold``, ``stopped_seen`` in
+       tready's branch for a taken sample; stays: the packer's room bound
+   * - ``meander_single``
+     - 1
+     - 26 of 30, 20 of 20 (pass)
+     - 27 of 30, 20 of 20 (pass)
+     - caught now: the ADC reset's synchronizer bypassed (``reset_adc``);
+       equivalent: ``framer.step`` never reset, the multiplier's negative
+       saturation bound; stays: ``store_write`` in ``writeback_last``
+   * - ``meander_single``
+     - 2
+     - 28 of 30, 16 of 20 (pass)
+     - 29 of 30, 18 of 20 (pass)
+     - caught now: ``stopped_seen`` in tready's room-for-one branch
+       (``reset_adc``), ``request_answered`` (``reset_axil``), the core
+       reset's synchronizer bypassed (``reset_core``); equivalent:
+       ``stopped_seen`` in tready's branch for a taken sample,
+       ``read_pending`` cleared after one cycle; stays: the packer's room
+       bound
 
-None of these touches revision 2's change: they lie in RTL that all three
-revisions share. The bench resets the core in mid-sweep
-(``reset_core``), yet four registers without a reset survive, so their value
-at that reset does not reach an output in the runs; a bench that resets at
-other points of a sweep and of the table load would be the better test. No
-such test was written for release 1.2, and the survivors stay open.
+All the survivors lie in RTL that the four configurations share, and none
+in revision 2's change. The testbench notes, under "Review draws", give for
+each the run that now catches it, the reason from the RTL why no input can
+tell it apart, or the reason it stays. Three stay, each a change of the
+cycle of one event that the bench does not time exactly: the CORDIC's
+stage-7 valid in ``busy`` (a lone bin one cycle late, within the latency
+tolerance), the packer's room bound (the steps stop two words later under
+backpressure) and the derivative's ``store_write`` in ``writeback_last`` (a
+reference-valid bit set some cycles early). The release 1.2 draws, on the sign-off
+version installed then, drew other mutants with the same seeds (seed 1 then
+caught 25 of 30, with ``framer.clear_references`` never reset among its
+survivors); that mutant is not in these draws, and the testbench notes give
+the reason why it is equivalent.
 
 The sign-off function checks of ``meander-rev2`` (design, bench, gatesim on
 the synthesized and routed netlists, mutants, coverage, rtl, structure and
