@@ -61,3 +61,23 @@ meander-rev2,setup_slack_ns,0.331674
 meander-rev2,synth_cells,77934
 meander-rev2,timed_endpoints,48323
 meander-rev2,wire_length_um,4.0917e+06
+meander_single,bench_idle_end_ns,199211
+meander_single,bench_idle_start_ns,196212
+meander_single,bench_latency_cycles,586
+meander_single,bench_load_end_ns,145101
+meander_single,bench_load_start_ns,128717
+meander_single,bench_throughput_permille,1000
+meander_single,cell_area_um2,797659
+meander_single,core_area_um2,2.19238e+06
+meander_single,die_area_um2,2.25833e+06
+meander_single,excepted_endpoints,2509
+meander_single,exceptions,19
+meander_single,hold_slack_ns,0.028035
+meander_single,max_delays_ns,69.9688
+meander_single,multicycles,3
+meander_single,period_ns,7.692
+meander_single,power_mw,70.5403
+meander_single,setup_slack_ns,0.738797
+meander_single,synth_cells,41142
+meander_single,timed_endpoints,27221
+meander_single,wire_length_um,2.17393e+06
