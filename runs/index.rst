@@ -247,10 +247,36 @@ decided something is listed beside its row.
      - n/a
      - :doc:`r21_timing_correlation`
 
-``signoff.csv`` holds the figures that sign-off recorded in R18.
+   * - R22
+     - 4a03933
+     - ``make signoff SIGNOFF_FLAGS=--record``, four configurations in 175
+       minutes: everything passed but the derivative's ``record`` (a stale
+       pending row), own checks on the four layouts passed
+     - +0.612 base, +0.381 revision 1, +0.332 revision 2, +0.739 derivative
+     - 0
+     - +0.035, +0.028 derivative (fast)
+     - 0
+     - 0
+     - 1.458, 0.798 derivative
+     - :doc:`r22_signoff_four`
+
+   * - R23
+     - 1c7e9c6
+     - ``meander_single`` signed off with its record compared: SIGNOFF PASS
+     - +0.739
+     - 0
+     - +0.028 (fast)
+     - 0
+     - 0
+     - 0.798
+     - :doc:`r23_single_record`
+
+``signoff.csv`` holds the figures that sign-off recorded in R18 for the
+three revisions (written again unchanged in R22) and in R22 for the
+derivative.
 ``floorplan.png`` shows the placed base layout of R15 with its spare cells
 and ``layout.png`` the routed base layout of R15, which R18 rebuilt
 unchanged. ``rev2_edit.png`` shows revision 2's layout, the same in R17 and
 R18, with the spares that its edit used. ``single_floorplan.png`` and
 ``single_layout.png`` show the derivative's placed and routed layouts of
-R20.
+R22, the same as R21's and R23's (commit 077e5f9's flow).

@@ -35,38 +35,44 @@ run's commit.
 
 Release 1.3 adds `meander_single`, the derivative with one engine, which
 carries revision 2's function, sends a phase sample per bin every 512
-samples and has its own outline and floorplan. It is not signed off yet. Its
-first full pass, run R20 in a clean clone of commit d86f0f6
-(`runs/r20_single_first_pass.rst`), passed every check of
-`signoff run signoff/meander_single.toml` with the extra DRC rules, in both
-modes, except `record`: `runs/signoff.csv` holds no figures of the derivative
-until release 1.3's recorded `make signoff` run, so that check stands in
-`signoff/pending`. The project's own checks passed on the same layout. The
-derivative's column below is from R20. Its outline is to join its locked
-limits as a goal on `die_area_um2`, and hand-off views and the release
-follow in the next part.
+samples and has its own outline and floorplan. It is not released yet. Its
+outline is now a locked goal (`die_area_um2` at most 2,258,400 um2), and its
+outline, pins, macro places, grid and RTL are fixed (`make
+single-check-floorplan` holds the layout to tables in `flow/single/`). Its
+flow sets the vias to the technology LEF's resistance, as sign-off extracts
+them (run R21, `runs/r21_timing_correlation.rst`). Run R22
+(`runs/r22_signoff_four.rst`), one `make signoff SIGNOFF_FLAGS=--record`
+call in a clean clone of commit 4a03933, rebuilt the four layouts and passed
+every check of all four configurations with the extra DRC rules, the digest
+comparison and every own check, except the derivative's `record`: the run
+wrote its figures while `signoff/pending` still listed that check, so it
+failed on the stale row and the call exited with an error. The figures are
+committed and the row is gone (commit 1c7e9c6); run R23 signs the derivative
+off with its record compared (`runs/r23_single_record.rst`). The recorded
+call that exits 0 and `signoff run --release` on the four configurations are
+still open. The derivative's column below is from R22.
 
-| Target | Limit | Base | Revision 1 | Revision 2 | Derivative (R20) | Run (three revisions) |
+| Target | Limit | Base | Revision 1 | Revision 2 | Derivative (R22) | Run (three revisions) |
 |---|---|---|---|---|---|---|
-| `core_clk` setup, slow corner (1.08 V, 125 C), functional mode | 130 MHz (7.692 ns), 3% uncertainty | +0.612 ns | +0.381 ns | +0.332 ns | +0.522 ns | R18 |
-| `adc_clk` setup, slow corner, functional mode | 125 MHz (8.000 ns) | +2.629 ns | +2.629 ns | +2.629 ns | +2.740 ns | R18 |
-| `axil_clk` setup, slow corner, functional mode | 65 MHz (15.385 ns) | +2.531 ns | +2.531 ns | +2.531 ns | +2.830 ns | R18 |
-| Hold, fast corner (1.32 V, -40 C), both modes | 50 ps uncertainty | +0.035 ns | +0.035 ns | +0.035 ns | +0.021 ns | R18 |
-| Hold, slow corner, both modes | 50 ps uncertainty | +0.188 ns | +0.196 ns | +0.195 ns | +0.182 ns | R18 |
-| Scan shift mode setup, slow corner | 25 MHz (40 ns) | +10.56 ns (reset) | +10.56 ns | +10.55 ns | +10.55 ns (reset) | R18 |
-| Port budgets: ADC stream, phase stream, AXI4-Lite | 3.6, 3.1, 7.7 ns outside | applied and met; port skew 0.075 ns | same | applied and met; port skew 0.071 ns | applied and met; port skew 0.069 ns | R18 |
-| Outline | 3:2 at 63% starting utilization, die at most 3,973,200 um2 | 2,433.12 x 1,632.96 um (3,973,188 um2), fixed since RTL freeze; 62.86% at the floorplan, 64.17% placed | same, frozen | same, frozen | own outline: 1,832.64 x 1,232.28 um (2,258,325.6 um2), 3:2 core at 62.94% at the floorplan, 63.19% placed; no locked die goal yet | R18 |
-| Pins | ADC west, phase stream east, AXI4-Lite and clocks north | release 1.0's places (floorplan check) | frozen | frozen | same edges, placed by interface (floorplan check) | R18 |
+| `core_clk` setup, slow corner (1.08 V, 125 C), functional mode | 130 MHz (7.692 ns), 3% uncertainty | +0.612 ns | +0.381 ns | +0.332 ns | +0.739 ns | R18, R22 |
+| `adc_clk` setup, slow corner, functional mode | 125 MHz (8.000 ns) | +2.629 ns | +2.629 ns | +2.629 ns | +2.633 ns | R18 |
+| `axil_clk` setup, slow corner, functional mode | 65 MHz (15.385 ns) | +2.531 ns | +2.531 ns | +2.531 ns | +2.642 ns | R18 |
+| Hold, fast corner (1.32 V, -40 C), both modes | 50 ps uncertainty | +0.035 ns | +0.035 ns | +0.035 ns | +0.028 ns (into an SRAM's write address; rests on the SRAM's characterized fast Liberty, R21) | R18, R22 |
+| Hold, slow corner, both modes | 50 ps uncertainty | +0.188 ns | +0.196 ns | +0.195 ns | +0.183 ns | R18 |
+| Scan shift mode setup, slow corner | 25 MHz (40 ns) | +10.56 ns (reset) | +10.56 ns | +10.55 ns | +12.25 ns | R18 |
+| Port budgets: ADC stream, phase stream, AXI4-Lite | 3.6, 3.1, 7.7 ns outside | applied and met; port skew 0.075 ns | same | applied and met; port skew 0.071 ns | applied and met; port skew 0.084 ns | R18 |
+| Outline | 3:2 at 63% starting utilization, die at most 3,973,200 um2 | 2,433.12 x 1,632.96 um (3,973,188 um2), fixed since RTL freeze; 62.86% at the floorplan, 64.17% placed | same, frozen | same, frozen | own outline: 1,832.64 x 1,232.28 um (2,258,325.6 um2, locked goal at most 2,258,400), 3:2 core at 62.94% at the floorplan, 64.4% after routing (sign-off's utilization) | R18 |
+| Pins | ADC west, phase stream east, AXI4-Lite and clocks north | release 1.0's places (floorplan check) | frozen | frozen | same edges, placed by interface, fixed by the pin table of release 1.3 (floorplan check) | R18 |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required (routing check) | same | same, TopMetal1 and TopVia1 unchanged from revision 1 | as required (routing check) | R18 |
-| Static IR drop, fed at the chip grid's crossings | 3% per rail | 0.080% VDD, 0.086% VSS | same | same | 0.089% VDD, 0.081% VSS | R18 |
-| `core_clk` tree, every register and SRAM pin, slow corner | 3.0 ns insertion, 0.6 ns skew | 1.614 to 1.970 ns, 0.356 ns | same | 1.615 to 1.970 ns, 0.355 ns | 1.709 to 1.984 ns, 0.274 ns | R18, `make check-clock-tree` |
-| Idle standard-cell power, from the bench's idle and sustained runs | at most 15% of full load | 4.27% | 4.27% | 4.26% (4.734 mW idle) | 7.03% (4.420 mW idle) | R18, `make idle-power` |
+| Static IR drop, fed at the chip grid's crossings | 3% per rail | 0.080% VDD, 0.086% VSS | same | same | 0.129% VDD, 0.083% VSS | R18 |
+| `core_clk` tree, every register and SRAM pin, slow corner | 3.0 ns insertion, 0.6 ns skew | 1.723 to 2.092 ns, 0.368 ns | 1.724 to 2.092 ns, 0.368 ns | 1.725 to 2.092 ns, 0.367 ns | 2.092 to 2.405 ns, 0.312 ns | R22, `make check-clock-tree` on each corner's own parasitics (R18 read the nominal SPEF: 1.614 to 1.970 ns, 0.356 ns on the base) |
+| Idle standard-cell power, from the bench's idle and sustained runs | at most 15% of full load | 4.27% | 4.27% | 4.26% (4.734 mW idle) | 6.84% (4.135 mW idle) | R18, R22, `make idle-power` |
 | Throughput | 1000 samples per 1000 offered | 1000 | 1000 | 1000 | 1000 | R18 (bench `workload`) |
 | Latency | at most 650 core cycles | 586 (584 within two for every sub-sweep) | 586 | 586 | 586 | R18 (bench `workload`) |
 | Cells added or moved by the change | at most 300 (late change); none (revision 2, metal only) | n/a | 23 added (spare flops renamed by the edit), 0 moved | 0 added, removed, resized or moved; 130 spares reconnected | n/a | R18 (frozen check) |
 | Base layers of revision 1 | as on wafers (digest of release 1.1) | n/a | match the digest | only metal and via masks change (Metal1 to Metal5, Via1 to Via4) | n/a | R18, `make rev1-base-check rev2-masks` |
 | DRC (main and extra rules), LVS, antennas, router violations | none | clean | clean | clean | clean | R18 |
-| Cells | about 105,000 planned, 210,000 at most | 77,053 synthesized, 90,282 placed | 77,812 synthesized from the patched RTL, 90,282 placed | 77,934 synthesized from the patched RTL, 90,282 placed | 57,750 planned, 115,500 at most: 41,142 synthesized, 48,961 placed | R18 |
+| Cells | about 105,000 planned, 210,000 at most | 77,053 synthesized, 90,282 placed | 77,812 synthesized from the patched RTL, 90,282 placed | 77,934 synthesized from the patched RTL, 90,282 placed | 57,750 planned, 115,500 at most: 41,142 synthesized, 48,803 placed | R18 |
 
 Metal fill and density are the chip's and were not checked on the block
 alone.
@@ -82,6 +88,7 @@ commits.
 | 1.0 | ad5c4c5 | base revision and revision 1 | R12, R13 |
 | 1.1 | fb0d65d | both revisions with spare grid, fixed outline and revision ties | R15, R16 |
 | 1.2 | a9d805c | revision 2 in metal alone, beside both earlier revisions | R17, R18, R19 |
+| 1.3 | not released yet | adds the single-engine derivative: signed off at 1c7e9c6 (R23); the recorded call of R22 failed only the derivative's record on a stale pending row; the release bars are open | R20, R21, R22, R23 |
 
 ## Status
 
@@ -128,11 +135,18 @@ checkout, equal the digests of release 1.2's build in every component and
 GDS layer (`make release-digests`). Its bench is revision 2's at one engine,
 patched by `single/tb.patch`. Its layout has three macro rows, a spare grid
 of its own, revision ties that read revision 2 and the base's 17 scan
-chains (`doc/floorplan.rst`). `make signoff` now judges all four
-configurations in two lanes; its run for release 1.3 is still to come.
+chains (`doc/floorplan.rst`). `make signoff` judges all four
+configurations in two lanes; its recorded run R22 took 175 minutes and
+passed everything but the derivative's `record`, which the stale pending row
+failed (see above). `make handoff` now writes the derivative's views too, and
+every hand-off and own timing report reads each corner's own parasitics,
+extracted with the LEF's via resistances and scaled as sign-off scales them
+(R21).
 
 Known weaknesses are listed where they are found: the mutant survivors in
-`tb/README.rst`, the review draws of mutants on revision 2 in
+`tb/README.rst` (with the review draws' survivors: each caught by a new bench
+check, shown equivalent from the RTL, or, for three timing-only mutants,
+kept with the reason), the review draws before and after in
 `doc/verification.rst`, the rtl check's random cycles for the FFT products and the
 other open points in the run records, and the review findings in
 `doc/design_review.rst`.
