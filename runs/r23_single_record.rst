@@ -35,3 +35,21 @@ Not checked here
 - The derivative's own checks at this commit: they ran in R22 on the same
   layout (same DEF), and the floorplan check with the new tables in R21.
 - ``--release``: next session, for all four configurations at one commit.
+
+CI
+--
+
+``.ci/run`` ran in a clean clone of commit 1c7e9c6 with an empty HOME, alone
+on the machine (15 cores, 48 GB), with memory in use logged every 30 seconds:
+it passed in 600 seconds (``CI: 9 min`` by its own count), at a peak of
+10.2 GB in use. The three released layouts equalled release 1.2's digests,
+so their layout checks did not run (CI printed so for each), while their
+benches and the four equivalence proofs did, and the derivative's bench,
+early, layout and floorplan checks (with the new tables and their two
+bad-input runs) ran beside the released layouts' build. The base's sign-off
+function checks took their usual course (mutants 217 s, coverage 53 s). The
+earlier measurement, 33 min 35 s at 06bd11d (R20), was on another machine
+of the same kind, whose layout steps took about four times as long; the
+change of this stop (the function half's three parts side by side, and the
+derivative's checks right after its layout) cannot be separated from that
+in this one measurement. The commits after 1c7e9c6 change documents only.

@@ -50,7 +50,8 @@ failed on the stale row and the call exited with an error. The figures are
 committed and the row is gone (commit 1c7e9c6); run R23 signs the derivative
 off with its record compared (`runs/r23_single_record.rst`). The recorded
 call that exits 0 and `signoff run --release` on the four configurations are
-still open. The derivative's column below is from R22.
+still open. The derivative's column below is from R22. CI (`make ci`)
+passed alone in a clean clone of 1c7e9c6 in 10 minutes (R23).
 
 | Target | Limit | Base | Revision 1 | Revision 2 | Derivative (R22) | Run (three revisions) |
 |---|---|---|---|---|---|---|
