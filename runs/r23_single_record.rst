@@ -49,7 +49,7 @@ early, layout and floorplan checks (with the new tables and their two
 bad-input runs) ran beside the released layouts' build. The base's sign-off
 function checks took their usual course (mutants 217 s, coverage 53 s). The
 earlier measurement, 33 min 35 s at 06bd11d (R20), was on another machine
-of the same kind, whose layout steps took about four times as long; the
-change of this stop (the function half's three parts side by side, and the
-derivative's checks right after its layout) cannot be separated from that
-in this one measurement. The commits after 1c7e9c6 change documents only.
+of the same kind; how much of the difference is this stop's change (the
+function half's three parts side by side, and the derivative's checks right
+after its layout) and how much the machine cannot be told from this one
+measurement. The commits after 1c7e9c6 change documents only.
