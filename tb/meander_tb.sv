@@ -7,6 +7,7 @@ module meander_tb;
   // Latency of the design, measured on the RTL
   localparam int LATENCY_CYCLES = 584;
   localparam int LATENCY_TOLERANCE = 2;
+  localparam int LATENCY_TAIL_EXTRA = 2;
   localparam int LATENCY_LIMIT = 650;
 
   // CONFIG contents of this revision
@@ -432,6 +433,11 @@ module meander_tb;
     end
   endtask
 
+  int sweep_samples [MAX_SWEEPS];
+  int late_sweep [$];
+  int late_subsweep [$];
+  int late_latency [$];
+
   task automatic check_block_latency(input int sweep, input int subsweep);
     int latency;
     if (!check_latency || untimed[sweep][subsweep]) begin
@@ -453,9 +459,33 @@ module meander_tb;
     if (latency > LATENCY_LIMIT) begin
       fail($sformatf("sweep %0d sub-sweep %0d latency %0d cycles, limit %0d", sweep, subsweep, latency, LATENCY_LIMIT));
     end
-    else if (latency < LATENCY_CYCLES - LATENCY_TOLERANCE || latency > LATENCY_CYCLES + LATENCY_TOLERANCE) begin
+    else if (latency < LATENCY_CYCLES - LATENCY_TOLERANCE
+             || latency > LATENCY_CYCLES + LATENCY_TOLERANCE + LATENCY_TAIL_EXTRA) begin
       fail($sformatf("sweep %0d sub-sweep %0d latency %0d cycles, expected %0d within %0d",
                      sweep, subsweep, latency, LATENCY_CYCLES, LATENCY_TOLERANCE));
+    end
+    else if (latency > LATENCY_CYCLES + LATENCY_TOLERANCE) begin
+      late_sweep.push_back(sweep);
+      late_subsweep.push_back(subsweep);
+      late_latency.push_back(latency);
+    end
+  endtask
+
+  // Up to two cycles more are allowed for a sweep's last three complete
+  // sub-sweeps, which may wait for the end of the sweep (specification,
+  // "Throughput and latency"). Whether a sub-sweep is among them is known
+  // only once its sweep has ended, so these are checked at the end.
+  task automatic check_late_blocks();
+    foreach (late_sweep[i]) begin
+      if (sweep_samples[late_sweep[i]] >= 256 * late_subsweep[i] + 1280) begin
+        fail($sformatf("sweep %0d sub-sweep %0d latency %0d cycles, expected %0d within %0d, as it is not among the last three of its %0d-sample sweep",
+                       late_sweep[i], late_subsweep[i], late_latency[i], LATENCY_CYCLES, LATENCY_TOLERANCE,
+                       sweep_samples[late_sweep[i]]));
+      end
+    end
+    if (late_sweep.size() > 0) begin
+      $display("%s: %0d sub-sweeps more than %0d cycles late, each among its sweep's last three",
+               test_name, late_sweep.size(), LATENCY_TOLERANCE);
     end
   endtask
 
@@ -610,6 +640,7 @@ module meander_tb;
     if (adc_sweep < 0 || adc_sweep >= MAX_SWEEPS) begin
       return;
     end
+    sweep_samples[adc_sweep] = adc_position + 1;
     frame_end = adc_position - 511;
     if (frame_end >= 0 && frame_end % 256 == 0 && frame_end / 256 <= 14) begin
       last_sample_cycle[adc_sweep][frame_end / 256] = core_cycle;
@@ -722,10 +753,26 @@ module meander_tb;
   bit rvalid_held = 1'b0;
   logic [33:0] held_read = '0;
 
+  // Core edges since core_rst_n fell, 0 while it is high
+  int core_reset_edges = 0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n) begin
+      core_reset_edges = 0;
+    end
+    else begin
+      core_reset_edges++;
+    end
+  end
+
+  // Only the host reset may drop an open transfer. A transfer offered in the
+  // first four core cycles of a core reset may still be taken, because the
+  // host side sees the core reset through a synchronizer (specification,
+  // "Resets"), but none later.
   always @(posedge core_clk) begin
     if (axil_phase) begin
       host_edges++;
-      if (!core_rst_n || !axil_rst_n) begin
+      if (!axil_rst_n) begin
         bvalid_held = 1'b0;
         rvalid_held = 1'b0;
       end
@@ -745,6 +792,10 @@ module meander_tb;
         if ((s_axil_awvalid && !s_axil_wvalid && sampled_awready === 1'b1)
             || (s_axil_wvalid && !s_axil_awvalid && sampled_wready === 1'b1)) begin
           fail("write address and data taken apart");
+        end
+        if (core_reset_edges > 4 && ((s_axil_awvalid && s_axil_wvalid && sampled_awready === 1'b1)
+                                     || (s_axil_arvalid && sampled_arready === 1'b1))) begin
+          fail("transfer taken while the core is in reset");
         end
         if (s_axil_awvalid && s_axil_wvalid && sampled_awready === 1'b1 && sampled_wready === 1'b1) begin
           if (outstanding != 0) begin
@@ -1116,8 +1167,15 @@ module meander_tb;
         if (id == 1) begin
           tables_enabled_access();
         end
-        else begin
+        else if (id == 2) begin
           tables_after_sweep();
+        end
+        else if (id == 3) begin
+          standard_pause(id);
+          write_register(ADDRESS_CTRL, 32'h1);
+        end
+        else begin
+          reenable_in_flush();
         end
       end
       "first_sweep": begin
@@ -1142,15 +1200,7 @@ module meander_tb;
     core_rst_n = 1'b0;
     adc_rst_n = 1'b0;
     axil_rst_n = 1'b0;
-
-    // Hold test_mode high for the first two edges of the reset, so that every
-    // gated clock ticks while its reset is asserted. Otherwise an engine clock
-    // first ticks long after the reset, and a four-state simulator finds only
-    // unknown values in the history of the assertions' $past terms.
-    test_mode = 1'b1;
-    core_edges(2);
-    test_mode = 1'b0;
-    core_edges(6);
+    core_edges(8);
     #(RESET_SKEW_NS - DRIVE_NS);
     core_rst_n = 1'b1;
     adc_rst_n = 1'b1;
@@ -1235,14 +1285,14 @@ module meander_tb;
     expect_counters();
   endtask
 
-  // Every ready and valid output must be low while the core is in reset.
-  task automatic expect_core_reset_outputs(input string when);
-    if (s_axis_adc_tready !== 1'b0 || s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0
-        || s_axil_arready !== 1'b0 || s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0
-        || m_axis_phase_tvalid !== 1'b0) begin
-      fail($sformatf("%s core reset: tready %b awready %b wready %b arready %b bvalid %b rvalid %b tvalid %b",
+  // While the core is in reset the ADC and phase streams are idle, and the
+  // host side takes nothing new. A response that was standing must stay.
+  task automatic expect_core_reset_outputs(input string when, input bit ready_too = 1'b1);
+    if (s_axis_adc_tready !== 1'b0 || m_axis_phase_tvalid !== 1'b0
+        || (ready_too && (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0))) begin
+      fail($sformatf("%s core reset: tready %b awready %b wready %b arready %b tvalid %b",
                      when, s_axis_adc_tready, s_axil_awready, s_axil_wready, s_axil_arready,
-                     s_axil_bvalid, s_axil_rvalid, m_axis_phase_tvalid));
+                     m_axis_phase_tvalid));
     end
   endtask
 
@@ -1265,24 +1315,36 @@ module meander_tb;
     if (sampled_bvalid !== 1'b1) begin
       fail("no write response to hold before the core reset");
     end
+
+    // Five more cycles put the reset two engine edges after a reference
+    // read, so that the phase unit's capture checks must hold across a
+    // reset that cancels a read.
+    repeat (5) @(posedge core_clk);
     @(posedge core_clk);
     #(RESET_SKEW_NS);
     core_rst_n = 1'b0;
     discard_through(adc_sweep);
     #(0.2);
-    expect_core_reset_outputs("at");
+    expect_core_reset_outputs("at", 1'b0);
     repeat (16) begin
       @(negedge core_clk);
       expect_core_reset_outputs("during");
+      if (s_axil_bvalid !== 1'b1) begin
+        fail("the standing write response fell in the core reset");
+      end
       @(negedge adc_clk);
       if (s_axis_adc_tready !== 1'b0) begin
         fail("s_axis_adc_tready high during the core reset");
       end
     end
-    outstanding = 0;
-    write_responses.delete();
-    read_responses.delete();
+
+    // The host takes the response in the reset.
     s_axil_bready = 1'b1;
+    write_finish(ADDRESS_FADE_FLOOR, response);
+    if (response !== OKAY) begin
+      fail($sformatf("write response held over the core reset: %b", response));
+    end
+    expect_core_reset_outputs("after the response in the");
 
     // A read of CTRL is offered in the first cycle after the reset.
     host_edge();
@@ -1337,6 +1399,128 @@ module meander_tb;
     write_register(ADDRESS_CTRL, 32'h1);
   endtask
 
+  // A core reset alone, with the host's bus left running. The ready outputs
+  // may stay high for up to four core edges into the reset, and a standing
+  // response must stay until the host takes it.
+  task automatic core_reset_for(input int cycles, input bit read_standing, input bit write_standing);
+    @(posedge core_clk);
+    #(RESET_SKEW_NS);
+    core_rst_n = 1'b0;
+    repeat (cycles) begin
+      @(negedge core_clk);
+      expect_core_reset_outputs("during", core_reset_edges >= 4);
+      if (read_standing && (s_axil_rvalid !== 1'b1 || s_axil_rdata !== ID_VALUE)) begin
+        fail($sformatf("standing read response in the core reset: rvalid %b rdata %08h", s_axil_rvalid, s_axil_rdata));
+      end
+      if (write_standing && s_axil_bvalid !== 1'b1) begin
+        fail("standing write response fell in the core reset");
+      end
+    end
+    @(posedge core_clk);
+    #(RESET_SKEW_NS);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_standing(input bit read);
+    int waited = 0;
+    while ((read ? sampled_rvalid : sampled_bvalid) !== 1'b1 && waited < HOST_TIMEOUT) begin
+      host_edge();
+      waited++;
+    end
+    if ((read ? sampled_rvalid : sampled_bvalid) !== 1'b1) begin
+      fail("no response to hold over the core reset");
+    end
+  endtask
+
+  // Every transfer that was taken gets its response. One overtaken by the
+  // core reset before its response is formed gets SLVERR, or OKAY with what
+  // the register held at its response edge.
+  int overtaken_okay = 0;
+  int overtaken_slverr = 0;
+
+  task automatic expect_overtaken(input string what, input logic [31:0] data, input logic [1:0] response,
+                                  input logic [31:0] want);
+    if (response === SLVERR && data === 32'h0) begin
+      overtaken_slverr++;
+    end
+    else if (response === OKAY && data === want) begin
+      overtaken_okay++;
+    end
+    else begin
+      fail($sformatf("%s overtaken by a core reset: %08h (%b), expected %08h or SLVERR", what, data, response, want));
+    end
+  endtask
+
+  task automatic reset_core_open_transfers();
+    int lengths [3] = '{5, 13, 25};
+    logic [31:0] data;
+    logic [1:0] response;
+    foreach (lengths[i]) begin
+      s_axil_rready = 1'b0;
+      read_issue(ADDRESS_ID);
+      wait_standing(1'b1);
+      core_reset_for(lengths[i], 1'b1, 1'b0);
+      core_edges(3);
+      s_axil_rready = 1'b1;
+      read_finish(ADDRESS_ID, data, response);
+      if (response !== OKAY || data !== ID_VALUE) begin
+        fail($sformatf("read of ID held over a %0d-cycle core reset: %08h (%b)", lengths[i], data, response));
+      end
+
+      s_axil_bready = 1'b0;
+      write_issue(ADDRESS_FADE_FLOOR, 32'h0000_1234, 4'hF);
+      wait_standing(1'b0);
+      core_reset_for(lengths[i], 1'b0, 1'b1);
+      core_edges(3);
+      s_axil_bready = 1'b1;
+      write_finish(ADDRESS_FADE_FLOOR, response);
+      if (response !== OKAY) begin
+        fail($sformatf("write held over a %0d-cycle core reset: response %b", lengths[i], response));
+      end
+      expect_register(ADDRESS_FADE_FLOOR, 32'h0);
+    end
+
+    // The reset falls 0 to 5 core cycles after the address handshake.
+    for (int delay = 0; delay < 6; delay++) begin
+      read_issue(ADDRESS_ID);
+      repeat (delay) @(posedge core_clk);
+      core_reset_for(13, 1'b0, 1'b0);
+      read_finish(ADDRESS_ID, data, response);
+      expect_overtaken("read of ID", data, response, ID_VALUE);
+
+      write_issue(ADDRESS_FADE_FLOOR, 32'h0000_1234, 4'hF);
+      repeat (delay) @(posedge core_clk);
+      core_reset_for(13, 1'b0, 1'b0);
+      write_finish(ADDRESS_FADE_FLOOR, response);
+      expect_overtaken("write of FADE_FLOOR", 32'h0, response, 32'h0);
+      expect_register(ADDRESS_FADE_FLOOR, 32'h0);
+
+      read_issue(ADDRESS_WINDOW0 + 12'(4 * 5));
+      repeat (delay) @(posedge core_clk);
+      core_reset_for(13, 1'b0, 1'b0);
+      read_finish(ADDRESS_WINDOW0 + 12'(4 * 5), data, response);
+      expect_overtaken("read of window 0 entry 5", data, response, {16'h0000, window0[5]});
+    end
+
+    // A read offered through a whole reset is taken only after it.
+    fork
+      core_reset_for(25, 1'b0, 1'b0);
+      begin
+        core_edges(6);
+        read_issue(ADDRESS_ID);
+      end
+    join
+    read_finish(ADDRESS_ID, data, response);
+    if (response !== OKAY || data !== ID_VALUE) begin
+      fail($sformatf("read of ID offered through a core reset: %08h (%b)", data, response));
+    end
+    $display("%s: transfers overtaken by a core reset: %0d answered OKAY, %0d SLVERR",
+             test_name, overtaken_okay, overtaken_slverr);
+    if (overtaken_slverr == 0) begin
+      fail("no transfer overtaken by a core reset was answered SLVERR");
+    end
+  endtask
+
   task automatic run_reset_core();
     start_sweeps();
     fork
@@ -1345,6 +1529,7 @@ module meander_tb;
     join
     drain();
     expect_counters();
+    reset_core_open_transfers();
     $display("%s: s_axil_arready rose %0d core cycles after the reset", test_name, core_restart_cycles);
     // The release comes just after a host edge. The core reset's
     // synchronizer releases the core on the second core edge, the host
@@ -1873,6 +2058,20 @@ module meander_tb;
     expect_held_start();
   endtask
 
+  // CTRL.ENABLE falls after a short sweep has ended and rises again while
+  // its flush runs. The next sweep start must wait at the input until the
+  // framer has armed, and no sweep may be lost.
+  task automatic reenable_in_flush();
+    logic [31:0] status;
+    write_register(ADDRESS_CTRL, 32'h0);
+    expect_register(ADDRESS_STATUS, 32'h3, 32'h0000_0007);
+    write_register(ADDRESS_CTRL, 32'h1);
+    read_register(ADDRESS_STATUS, status);
+    if (status[1] !== 1'b1) begin
+      fail($sformatf("the flush ended before CTRL.ENABLE rose again, STATUS %08h", status));
+    end
+  endtask
+
   task automatic run_plain();
     start_sweeps();
     run_stimulus();
@@ -1914,6 +2113,7 @@ module meander_tb;
     if (check_latency && latency_count > 0) begin
       $display("%s: latency %0d to %0d cycles over %0d sub-sweeps", test_name, latency_min, latency_max, latency_count);
     end
+    check_late_blocks();
     if (check_latency && latency_count != timed_blocks) begin
       fail($sformatf("latency measured on %0d of %0d sub-sweeps", latency_count, timed_blocks));
     end
@@ -1966,7 +2166,10 @@ module meander_tb;
           check_throughput(1'b0);
         end
         "backpressure": run_backpressure();
-        "tables": run_tables();
+        "tables": begin
+          run_tables();
+          expect_held_start();
+        end
         "first_sweep": run_first_sweep();
         "short_long": begin
           run_plain();

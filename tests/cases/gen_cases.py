@@ -309,6 +309,18 @@ def tables():
     case.sweep(first, taken=1150, marks={1150: 1})
     case.gap(100)
     case.pause(check_reference=False)
+
+    # Enabled again, a whole sweep and a second one right behind it. The
+    # front end stops after sample 2800 of the second, and CTRL.ENABLE falls
+    # and rises again while its flush runs. The next two sweeps follow at once.
+    case.pause()
+    case.enable(fresh=False)
+    case.sweep(case.beat(SWEEP_LENGTH))
+    case.sweep(case.beat(SWEEP_LENGTH)[:2801])
+    case.pause(check_reference=False)
+    case.enable(fresh=False)
+    case.sweep(case.beat(SWEEP_LENGTH))
+    case.sweep(case.beat(SWEEP_LENGTH))
     return case
 
 
@@ -343,6 +355,24 @@ def short_long():
     # The next start comes about 420 core cycles after the last sample, inside the flush.
     case.gap(100)
     case.sweep(case.beat(SWEEP_LENGTH))
+
+    # A short sweep with sub-sweeps 0 to 3 complete, then a laser retrace
+    case.gap(RETRACE)
+    case.sweep(case.beat(1500))
+    case.gap(300)
+    case.sweep(case.beat(SWEEP_LENGTH))
+
+    # A sweep of one sample right behind a whole one, then a retrace
+    case.sweep(case.beat(1))
+    case.gap(512)
+    case.sweep(case.beat(SWEEP_LENGTH))
+
+    # A pause of 20 ADC cycles after sample 2000 ends the sweep as a short
+    # one, and the rest of it is dropped as samples before a start.
+    case.gap(RETRACE)
+    case.sweep(case.beat(2000))
+    case.gap(20)
+    case.stray(SWEEP_LENGTH - 2000)
     return case
 
 
