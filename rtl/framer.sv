@@ -4,7 +4,8 @@
 // position running 256 behind engine 0's. After a sweep's 4096th sample we
 // watch the FIFO head for four cycles, and unless a sweep start shows up the
 // engines get 546 flush steps, paced 25 in 26 cycles by a credit counter. A
-// frame that holds a flush step or samples of two sweeps is tagged not kept.
+// sweep whose input pauses for six cycles ends there as a short one. A frame
+// that holds a flush step or samples of two sweeps is tagged not kept.
 
 module framer (
   input  logic        clk,
@@ -39,6 +40,7 @@ module framer (
   localparam logic [6:0]  CREDIT_PER_CYCLE = 7'd25;
   localparam logic [6:0]  CREDIT_PER_STEP = 7'd26;
   localparam logic [6:0]  CREDIT_LIMIT = 7'd100;
+  localparam logic [2:0]  LAST_PAUSE_CYCLE = 3'd5;
 
   logic        armed;
   logic        enable_previous;
@@ -47,6 +49,8 @@ module framer (
   logic [12:0] sample_count;
   logic        watching;
   logic [1:0]  watch_count;
+  logic [2:0]  pause_count;
+  logic        pause_over;
   logic        complete;
   logic        long_counted;
   logic [9:0]  flush_count;
@@ -77,7 +81,10 @@ module framer (
   assign head_sample = fifo_valid & ~fifo_start;
 
   // Step decision
-  assign cut_short = sweeping & (~accepting | ~fifo_running | head_start);
+  // The sweep also ends after six cycles without a sample, so that the
+  // sub-sweeps already in the engines leave without waiting for more input.
+  assign pause_over = sweeping & ~fifo_valid & (pause_count == LAST_PAUSE_CYCLE);
+  assign cut_short = sweeping & (~accepting | ~fifo_running | head_start | pause_over);
   assign take_sample = sweeping & ~cut_short & head_sample & step_room;
   assign take_start = accepting & ~sweeping & ~flushing & head_start & step_room;
   assign credit_sum = credit + CREDIT_PER_CYCLE;
@@ -87,7 +94,9 @@ module framer (
   assign last_sample = take_sample & (sample_count == LAST_SAMPLE);
 
   // Dropped samples
-  assign drop = fifo_valid & (~accepting | (~fifo_start & ~sweeping));
+  // A sweep start that comes while the framer waits to arm after ENABLE
+  // rises stays at the head until it can be taken.
+  assign drop = fifo_valid & (~enable | (~fifo_start & ~sweeping));
   assign drop_counted = drop & accepting & complete;
   assign fifo_pop = sample_step | drop;
 
@@ -132,6 +141,7 @@ module framer (
       long_counted <= 1'b0;
       watching <= 1'b0;
       watch_count <= 2'd0;
+      pause_count <= 3'd0;
     end else begin
       if (take_start) begin
         sweeping <= 1'b1;
@@ -141,6 +151,12 @@ module framer (
       end
       if (last_sample || cut_short) begin
         sweeping <= 1'b0;
+      end
+
+      if (!sweeping || fifo_valid) begin
+        pause_count <= 3'd0;
+      end else begin
+        pause_count <= pause_count + 3'd1;
       end
 
       if (take_start || !accepting || !fifo_running) begin

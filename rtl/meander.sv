@@ -56,7 +56,6 @@ module meander #(
   logic        core_reset_n;
   logic        adc_reset_source_n;
   logic        adc_reset_n;
-  logic        axil_reset_seen_n;
   logic        axil_reset_core_n;
   logic        axil_reset_n;
   logic        axil_clk;
@@ -150,16 +149,17 @@ module meander #(
 
   // The host reset is synchronized on both edges and has no clear of its own,
   // because clearing the AXI4-Lite flops at an arbitrary time would break
-  // their timed paths into the core registers.
+  // their timed paths into the core registers. The core reset leaves the
+  // host side running, so that an open transfer still gets its response,
+  // and the host reset must therefore be asserted at power-up too.
   sync_2ff u_sync_axil_reset (
     .clk   (core_clk),
-    .rst_n (core_reset_n),
+    .rst_n (1'b1),
     .d     (axil_rst_n),
     .q     (axil_reset_core_n)
   );
 
-  assign axil_reset_seen_n = test_mode ? axil_rst_n : axil_reset_core_n;
-  assign axil_reset_n = core_reset_n & axil_reset_seen_n;
+  assign axil_reset_n = test_mode ? axil_rst_n : axil_reset_core_n;
 
   // Host clock
   clock_gate u_axil_clock_gate (

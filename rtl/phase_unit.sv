@@ -279,15 +279,31 @@ module phase_unit (
   // The store's read data arrives 6.4 ns after its clock, so it is captured
   // on the second edge after the read and the store is idle on the edge
   // between. The multicycle path of 2 from u_reference in the constraints
-  // rests on these checks.
+  // rests on these checks. Their history is kept in flops that the reset
+  // clears, because the engine clock may not tick in a reset, and $past
+  // would then reach back to a read that the reset cancelled. Nothing else
+  // reads these flops, so synthesis removes them.
+  logic read_one_edge_ago;
+  logic read_two_edges_ago;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_one_edge_ago <= 1'b0;
+      read_two_edges_ago <= 1'b0;
+    end else begin
+      read_one_edge_ago <= store_reading;
+      read_two_edges_ago <= read_one_edge_ago;
+    end
+  end
+
   reference_idle_after_read : assert property (
     @(posedge clk) disable iff (!rst_n)
-    !$past(store_reading) || !store_enable && !capture_valid
+    !read_one_edge_ago || !store_enable && !capture_valid
   );
 
   reference_capture_edge : assert property (
     @(posedge clk) disable iff (!rst_n)
-    !$past(rst_n, 2) || capture_valid == $past(store_reading, 2)
+    capture_valid == read_two_edges_ago
   );
 
   reference_clock_open : assert property (

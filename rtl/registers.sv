@@ -5,7 +5,8 @@
 // reaches the core side as a toggle, which both sides can time because
 // axil_clk is gated from core_clk. A write acts on the host edge that first
 // samples its response, so a write dropped by a host reset before that edge
-// has no effect.
+// has no effect. Only the host reset clears the host side. While the core is
+// in reset it takes no transfer and answers an open one with SLVERR.
 
 module registers #(
   parameter int          NUM_ENGINES = 2,
@@ -105,6 +106,8 @@ module registers #(
   logic        done_toggle;
   logic        done_seen;
   logic        backend_busy;
+  logic        core_running;
+  logic [1:0]  host_response;
 
   logic        register_hit;
   logic        window_hit;
@@ -171,6 +174,18 @@ module registers #(
     endcase
   end
 
+  // Core reset as seen by the host side
+  // The core reset asserts asynchronously, so the host side takes it through
+  // a synchronizer and never reads the core's registers while it is seen.
+  sync_2ff u_sync_core_reset (
+    .clk   (clk),
+    .rst_n (axil_rst_n),
+    .d     (rst_n),
+    .q     (core_running)
+  );
+
+  assign host_response = core_running ? decode_response : SLVERR;
+
   // Host side
   // Address and data flops hold the request for the core side and need no
   // reset.
@@ -211,30 +226,36 @@ module registers #(
             if (s_axil_awvalid && s_axil_wvalid) begin
               host_state <= HOST_WRITE_DECODE;
             end
-          end else if (!backend_busy && s_axil_arvalid) begin
+          end else if (core_running && !backend_busy && s_axil_arvalid) begin
             s_axil_arready <= 1'b1;
-          end else if (!backend_busy && s_axil_awvalid && s_axil_wvalid) begin
+          end else if (core_running && !backend_busy && s_axil_awvalid && s_axil_wvalid) begin
             s_axil_awready <= 1'b1;
             s_axil_wready <= 1'b1;
           end
         end
 
         HOST_READ_DECODE: begin
-          if (window_hit && decode_response == OKAY) begin
+          if (window_hit && host_response == OKAY) begin
             host_state <= HOST_READ_WAIT;
           end else begin
             s_axil_rvalid <= 1'b1;
-            s_axil_rresp <= decode_response;
-            s_axil_rdata <= register_hit ? register_data : 32'd0;
+            s_axil_rresp <= host_response;
+            s_axil_rdata <= (register_hit && core_running) ? register_data : 32'd0;
             host_state <= HOST_READ_RESPONSE;
           end
         end
 
+        // A core reset loses the table read, so the wait ends with SLVERR
         HOST_READ_WAIT: begin
           if (done_toggle != done_seen) begin
             s_axil_rvalid <= 1'b1;
             s_axil_rresp <= OKAY;
             s_axil_rdata <= {16'd0, table_captured};
+            host_state <= HOST_READ_RESPONSE;
+          end else if (!core_running) begin
+            s_axil_rvalid <= 1'b1;
+            s_axil_rresp <= SLVERR;
+            s_axil_rdata <= 32'd0;
             host_state <= HOST_READ_RESPONSE;
           end
         end
@@ -249,7 +270,7 @@ module registers #(
 
         HOST_WRITE_DECODE: begin
           s_axil_bvalid <= 1'b1;
-          s_axil_bresp <= decode_response;
+          s_axil_bresp <= host_response;
           host_state <= HOST_WRITE_RESPONSE;
         end
 
@@ -276,9 +297,9 @@ module registers #(
       done_seen <= 1'b0;
     end else begin
       done_seen <= done_toggle;
-      if (host_state == HOST_READ_DECODE && window_hit && decode_response == OKAY) begin
+      if (host_state == HOST_READ_DECODE && window_hit && host_response == OKAY) begin
         request_toggle <= ~request_toggle;
-      end else if (host_state == HOST_WRITE_DECODE && decode_response == OKAY
+      end else if (host_state == HOST_WRITE_DECODE && host_response == OKAY
                    && (window_hit || request_writes_ctrl || request_writes_fade_floor)) begin
         request_toggle <= ~request_toggle;
       end
