@@ -52,10 +52,9 @@ equiv: $(SYNTH_NETLIST)
 	$(run_equiv)
 
 # Continuous integration
-# The base revision's function checks, the three released layouts held to
-# release 1.2's digests, revision 1's base layers to release 1.1's and
-# revision 2's mask list, and the derivative's flow, early and layout
-# checks. Every level's bench and equivalence proof run on each landing.
+# The base revision's function checks, the three revisions' layouts with
+# revision 2's mask list, and the derivative's flow, early and layout checks.
+# Every level's bench and equivalence proof run on each landing.
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 
 # On the routed layout: unconstrained endpoints, constraints that match
@@ -67,21 +66,13 @@ CI_LAYOUT_CHECKS ?= slack,constrained,sdc,exceptions,macros,grid,routing
 CI_FUNCTION_CORES ?= $(shell echo $$(( ($$(nproc) + 1) / 2 )))
 CI_LOG := $(BUILD)/ci
 
-# The three released layouts are built one after the other, since the late
+# The three revisions' layouts are built one after the other, since the late
 # change and revision 2 are edits of the routed layout before them, and the
-# derivative's beside them. The released layouts' three sets of checks then
-# run side by side, on a quarter of the cores each. A released layout that equals its digest
-# is release 1.2's, whose layout checks passed in its sign-off run, so only
-# one that differs is checked again.
+# derivative's beside them. The revisions' three sets of checks then run side
+# by side, on a quarter of the cores each, and the derivative's start as soon
+# as its layout is built.
 CI_LAYOUT_CORES ?= $(shell echo $$(( $$(nproc) / 4 > 0 ? $$(nproc) / 4 : 1 )))
-
-# The derivative's layout checks are the only layout checks left when the
-# released layouts equal their digests, and the other three sets end some
-# fifteen minutes before them on a quarter of the cores, so they get half.
-# They start as soon as the derivative's layout is built, beside the
-# released layouts and the digest comparison.
-CI_SINGLE_LAYOUT_CORES ?= $(shell echo $$(( $$(nproc) / 2 > 0 ? $$(nproc) / 2 : 1 )))
-ci_differs = grep -qx $(1) $(RELEASE_DIR)/differ
+CI_SINGLE_LAYOUT_CORES ?= $(CI_LAYOUT_CORES)
 
 .PHONY: ci ci-function ci-layouts ci-released-layouts ci-single-layout ci-base-checks ci-eco-checks \
     ci-rev2-checks ci-single-checks
@@ -125,7 +116,7 @@ ci-layouts:
 	{ $(MAKE) ci-single-layout && $(MAKE) ci-single-checks; } >$(CI_LOG)/single_layout.log 2>&1 & \
 	single=$$!; \
 	status=0; \
-	{ $(MAKE) ci-released-layouts && $(MAKE) release-digests release-digests-bad && \
+	{ $(MAKE) ci-released-layouts && \
 	  $(MAKE) -j 3 --output-sync=target ci-base-checks ci-eco-checks ci-rev2-checks; } || status=1; \
 	wait $$single || { status=1; echo "CI: the derivative's layout or its checks failed" >&2; }; \
 	echo "CI: the derivative's layout and checks, log $(CI_LOG)/single_layout.log:"; \
@@ -137,7 +128,7 @@ ci-layouts:
 ci-released-layouts:
 	$(if $(FLOW_CI_TARGET),$(MAKE) $(FLOW_CI_TARGET))
 	$(MAKE) eco-layout eco-synth
-	$(MAKE) rev1-base-check rev1-base-check-bad rev2-layout rev2-synth
+	$(MAKE) rev2-layout rev2-synth
 	$(MAKE) rev2-masks rev2-masks-bad
 
 ci-single-layout:
@@ -145,35 +136,20 @@ ci-single-layout:
 
 ci-base-checks:
 	signoff run signoff/meander.toml -j $(CI_LAYOUT_CORES) --early $(EARLY_INPUT) --out $(BUILD)/signoff/ci_early
-	if $(call ci_differs,base); then \
-	    echo "CI: the base layout differs from release 1.2, so its layout checks run"; \
-	    signoff run signoff/meander.toml -j $(CI_LAYOUT_CORES) --only $(CI_LAYOUT_CHECKS) \
-	        --out $(BUILD)/signoff/ci_layout; \
-	else \
-	    echo "CI: the base layout equals release 1.2's digest, so its layout checks are not run again"; \
-	fi
+	signoff run signoff/meander.toml -j $(CI_LAYOUT_CORES) --only $(CI_LAYOUT_CHECKS) \
+	    --out $(BUILD)/signoff/ci_layout
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_NETLIST) EQUIV_SCAN=$(if $(filter $(SYNTH_NETLIST),$(FINAL_NETLIST)),0,1)
 
 ci-eco-checks:
 	signoff run signoff/meander_eco.toml -j $(CI_LAYOUT_CORES) --only design,bench --out $(BUILD)/signoff/ci_eco_function
-	if $(call ci_differs,eco); then \
-	    echo "CI: revision 1's layout differs from release 1.2, so its layout checks run"; \
-	    signoff run signoff/meander_eco.toml -j $(CI_LAYOUT_CORES) --only $(CI_LAYOUT_CHECKS),frozen \
-	        --out $(BUILD)/signoff/ci_eco_layout; \
-	else \
-	    echo "CI: revision 1's layout equals release 1.2's digest, so its layout checks are not run again"; \
-	fi
+	signoff run signoff/meander_eco.toml -j $(CI_LAYOUT_CORES) --only $(CI_LAYOUT_CHECKS),frozen \
+	    --out $(BUILD)/signoff/ci_eco_layout
 	$(MAKE) eco-equiv
 
 ci-rev2-checks:
 	signoff run signoff/meander_rev2.toml -j $(CI_LAYOUT_CORES) --only design,bench --out $(BUILD)/signoff/ci_rev2_function
-	if $(call ci_differs,rev2); then \
-	    echo "CI: revision 2's layout differs from release 1.2, so its layout checks run"; \
-	    signoff run signoff/meander_rev2.toml -j $(CI_LAYOUT_CORES) --only $(CI_LAYOUT_CHECKS),frozen \
-	        --out $(BUILD)/signoff/ci_rev2_layout; \
-	else \
-	    echo "CI: revision 2's layout equals release 1.2's digest, so its layout checks are not run again"; \
-	fi
+	signoff run signoff/meander_rev2.toml -j $(CI_LAYOUT_CORES) --only $(CI_LAYOUT_CHECKS),frozen \
+	    --out $(BUILD)/signoff/ci_rev2_layout
 	$(MAKE) rev2-equiv
 
 ci-single-checks:
@@ -187,9 +163,8 @@ ci-single-checks:
 
 # Sign-off
 # Rebuilds the three revisions' layouts and the derivative's from the
-# netlists, runs the whole sign-off command on each, compares the released
-# layouts with release 1.2's digests, then runs the project's own checks on
-# each layout.
+# netlists, runs the whole sign-off command on each, then runs the project's
+# own checks on each layout.
 SIGNOFF_OWN_CHECKS ?= check-floorplan check-clock-tree scan-shift four-state four-state-netlist four-state-bench idle-power
 
 .PHONY: signoff signoff-runs signoff-lane-1 signoff-lane-2 signoff-run signoff-eco-run signoff-rev2-run \
@@ -218,10 +193,9 @@ SIGNOFF_LANE_2 ?= signoff-rev2-run signoff-eco-run
 signoff:
 	$(MAKE) layout single-layout
 	$(MAKE) eco-layout eco-synth
-	$(MAKE) rev1-base-check rev2-layout rev2-synth rev2-masks single-synth
+	$(MAKE) rev2-layout rev2-synth rev2-masks single-synth
 	status=0; \
 	$(MAKE) signoff-runs || status=1; \
-	$(MAKE) release-digests-check || status=1; \
 	$(MAKE) -k $(SIGNOFF_OWN_CHECKS) eco-checks rev2-checks single-checks || status=1; \
 	exit $$status
 

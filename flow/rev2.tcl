@@ -166,6 +166,25 @@ proc take_spare {master x y} {
     return $best
 }
 
+# The free spare of a master with the least detour on the way from one point
+# to another, and of those the nearest to the second point
+proc spare_between {master from_x from_y to_x to_y} {
+    set best ""
+    set best_cost ""
+    foreach inst [expr {[info exists ::spares($master)] ? $::spares($master) : {}}] {
+        if {[lsearch -exact $::used $inst] >= 0} {
+            continue
+        }
+        set cost [list [expr {[distance $inst $from_x $from_y] + [distance $inst $to_x $to_y]}] [distance $inst $to_x $to_y]]
+        if {$best eq "" || [lindex $cost 0] < [lindex $best_cost 0]
+            || ([lindex $cost 0] == [lindex $best_cost 0] && [lindex $cost 1] < [lindex $best_cost 1])} {
+            set best $inst
+            set best_cost $cost
+        }
+    }
+    return $best
+}
+
 proc output_iterm {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -413,7 +432,17 @@ foreach unit {u_engine0.u_phase g_engine1.u_engine1.u_phase} datapath_gate $phas
             foreach iterm $inverted_pins {
                 lappend pin_insts [$iterm getInst]
             }
-            set inverted [gate sg13g2_inv_1 [dict create A $copy] {*}[place_of $pin_insts]]
+            # The inverter is the free one with the least detour between the
+            # copy flop and its pins, so that the copy net does not run out
+            # to a far inverter and back. The nearest to the pins had loaded
+            # one flop with 306 fF against the kit's 300 fF.
+            lassign [place_of $pin_insts] pins_x pins_y
+            set at [list $pins_x $pins_y]
+            set between [spare_between sg13g2_inv_1 {*}[$flop getLocation] $pins_x $pins_y]
+            if {$between ne ""} {
+                set at [$between getLocation]
+            }
+            set inverted [gate sg13g2_inv_1 [dict create A $copy] {*}$at]
             foreach iterm $inverted_pins {
                 move_pin $iterm $inverted
             }

@@ -15,15 +15,15 @@ export CORE_AREA = 10.08 11.34 1822.56 1220.94
 export UTILIZATION_TARGET = 63
 export POST_FLOORPLAN_TCL = $(SINGLE_DIR)/floorplan.tcl
 
-# Pins are placed by interface and edge after the first placement, so the
-# base's pin table is not used. From release 1.3 the pins, the macro places
-# and the grid are fixed: the floorplan check holds the layout to the tables
-# below, written from release 1.3's layout (make single-places), while the
-# flow still places the pins as it did then. The flow reads neither table.
-export FOOTPRINT_TCL =
+# Pins
+# The pins, the macro places and the grid are fixed from release 1.3. The
+# pins come from the derivative's own table, written from its first layout
+# (make single-places), as the base's come from its table, because a changed
+# netlist moves the pins that the pin placer finds. The floorplan check holds
+# the layout to both tables.
+export FOOTPRINT_TCL = $(FLOW_DIR)/footprint.tcl
 export PIN_FOOTPRINT = $(FLOW_DIR)/single/pin_footprint.tsv
 export MACRO_PLACES = $(FLOW_DIR)/single/macro_places.tsv
-export IO_CONSTRAINTS = $(SINGLE_DIR)/pins.tcl
 
 # Parasitics
 # Vias at the technology LEF's resistance, as sign-off extracts them
