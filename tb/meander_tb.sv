@@ -1261,7 +1261,8 @@ module meander_tb;
     expect_counters();
   endtask
 
-  // Status is read in mid-sweep and mid-flush, then the output must stay quiet.
+  // Status is read early in the first sweep, before the engines give a
+  // result, in mid-sweep and mid-flush, then the output must stay quiet.
   task automatic run_idle();
     start_sweeps();
     fork
@@ -1272,6 +1273,8 @@ module meander_tb;
         wait_mark(1);
         expect_register(ADDRESS_STATUS, 32'h5, 32'h0000_0007);
         wait_mark(2);
+        expect_register(ADDRESS_STATUS, 32'h5, 32'h0000_0007);
+        wait_mark(3);
         core_edges(200);
         expect_register(ADDRESS_STATUS, 32'h3, 32'h0000_0003);
       end

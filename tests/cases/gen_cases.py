@@ -230,7 +230,7 @@ def back_to_back():
 def idle():
     case = Case("idle", 3)
     case.pause(floor=1)
-    case.sweep(case.beat(SWEEP_LENGTH), marks={2000: 1, 4095: 2})
+    case.sweep(case.beat(SWEEP_LENGTH), marks={200: 1, 2000: 2, 4095: 3})
     return case
 
 
