@@ -588,7 +588,7 @@ revision ties of its own, and it keeps the base's clocks, layers, halos,
 grid rules, scan and repair settings. The flow settings are
 ``flow/single/config.mk``, which reads the base's and changes only the
 outline, the pins and the floorplan hook (``flow/single/floorplan.tcl`` and
-``flow/single/pins.tcl``).
+the pin table ``flow/single/pin_footprint.tsv``).
 
 Outline
 ~~~~~~~
@@ -728,9 +728,13 @@ half-density mouth, because no crossing bus meets a channel here.
 Pins
 ~~~~
 
-The pins keep the base's edges and are placed by interface on stretches
-taken from the macro positions, after the first placement, by the flow's
-pin placer (``flow/single/pins.tcl``).
+The pins keep the base's edges. In release 1.3's first layouts the flow's pin
+placer put them by interface on stretches taken from the macro positions,
+after the first placement (``flow/single/pins.tcl``, used up to commit
+4d3f0e6). Their places were then written to ``flow/single/pin_footprint.tsv``,
+and since the RTL changes of release 1.3 the flow places the pins from that
+table, as the base does from its own, because a changed netlist moves the pins
+that the pin placer finds.
 
 .. list-table::
    :header-rows: 1

@@ -13,7 +13,12 @@ Clocks
 block synchronizes everything that crosses between them, so their phase and
 frequency may drift freely. ``adc_clk`` must not be faster than ``core_clk``
 times 125/130 for long, because the input FIFO holds only 16 samples and the
-block takes at most one sample per core cycle.
+block takes at most one sample per core cycle. With ``core_clk`` at 130 MHz,
+sweeps run whole and back to back for ``adc_clk`` down to 29.4 MHz, and more
+slowly some end early on the framer's input pause (specification,
+*Throughput and latency*). ``adc_clk`` may stop two rising edges after the last
+handshake, not earlier, or the last sample stays in the input FIFO until it
+runs again.
 
 The AXI4-Lite interface runs on the host's 65 MHz clock, which the chip's
 clock controller makes by dividing ``core_clk`` by two. The block does not
@@ -30,8 +35,14 @@ Resets
 Each of the three resets is active low, may be asserted at any time and
 released asynchronously. The block synchronizes each release itself. A reset
 of one domain alone leaves the others running, with the outcome the
-specification gives. After power-up, hold ``core_rst_n`` and ``adc_rst_n`` low
-for at least four cycles of each running clock.
+specification gives. After power-up, hold all three resets low for at least
+four cycles of each running clock, with ``axil_phase`` toggling.
+
+``core_rst_n`` also resets the phase stream: ``m_axis_phase_tvalid`` falls at
+once, in the middle of a sub-sweep and without ``TLAST``. Reset the packet
+builder's input with it, or let the packet builder drop the sub-sweep that the
+reset cut. In ``meander_single``, where ``TLAST`` alone delimits a sub-sweep,
+the cut sub-sweep would otherwise run into the next one.
 
 Port timing
 -----------
@@ -84,10 +95,12 @@ Latency
 The packet builder can timestamp the phase words by a fixed offset. We count
 in core cycles from the ADC handshake of a sub-sweep's last sample to the
 output handshake of its bin 255, with ``m_axis_phase_tready`` high. That
-offset is ``LATENCY_CYCLES`` = 584 cycles, and every sub-sweep lies within two
-cycles of it. The testbench measures 582 to 586 cycles on the RTL, and
-sub-sweep 12 is the late one (*Meander-OFDR interface*, "Latency", and
-*Top-level testbench*, "Checks"). A stall of the phase stream delays the words
+offset is ``LATENCY_CYCLES`` = 584 cycles. Every sub-sweep lies within two
+cycles of it, and a sweep's last three complete sub-sweeps take up to 588
+cycles when the next sweep start follows the sweep's last sample by one to
+three ADC cycles or when the sweep ends on an input pause (*Meander-OFDR
+interface*, "Latency"). The testbench measures 582 to 588 cycles on the RTL
+(*Top-level testbench*, "Checks"). A stall of the phase stream delays the words
 behind it by the length of the stall, so the fixed offset holds only while the
 packet builder keeps up.
 

@@ -153,7 +153,8 @@ Registers
 ---------
 
 The register file sits in the core domain. Addresses are byte addresses of
-32-bit words; bits not listed read 0 and ignore writes.
+32-bit words, and bits 1:0 of an address are ignored (0x001 reads ``ID``).
+Bits not listed read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -186,7 +187,10 @@ The register file sits in the core domain. Addresses are byte addresses of
      - RO
      - 0
      - bit 0 ``BUSY``: a sweep, a flush, or a word not yet out; bit 1
-       ``FLUSHING``; bit 2 ``IN_SWEEP``
+       ``FLUSHING``: a flush runs; bit 2 ``IN_SWEEP``: from a sweep start
+       until the sweep ends, after the four-cycle watch that follows its
+       4096th sample or when it is cut short. ``IN_SWEEP`` and ``FLUSHING``
+       are never 1 together, and a long sweep's extra samples set no bit
    * - 0x010
      - ``FADE_FLOOR``
      - RW
@@ -206,12 +210,15 @@ The register file sits in the core domain. Addresses are byte addresses of
      - ``LONG_SWEEPS``
      - RO
      - 0
-     - sweeps with samples past the 4096th
+     - sweeps with samples dropped past the 4096th, counted as for
+       ``DROPPED_SAMPLES``
    * - 0x020
      - ``DROPPED_SAMPLES``
      - RO
      - 0
-     - samples dropped past the 4096th
+     - samples with ``tuser = 0`` dropped after a sweep's 4096th sample,
+       until the next sweep start, a fall of ``CTRL.ENABLE`` or a reset, while
+       ``CTRL.ENABLE`` is 1
    * - 0x024
      - ``REFERENCE_VALID``
      - RO
@@ -293,8 +300,13 @@ Where requests meet
        at cycle 999 applies from sub-sweeps 6 and 7, and a response at cycle
        1000 applies from sub-sweeps 7 and 8.
    * - ``core_rst_n`` during a transfer
-     - The transfer is dropped without a response. All ready and valid
-       outputs fall at once.
+     - The transfer is answered, and a standing response stays valid until
+       the host takes it. A response formed while the interface sees the core
+       reset is SLVERR with read data 0, and such a write has no effect. A
+       write answered OKAY just before the reset may be lost, and a window
+       table entry then holds its old or its new value. From four core
+       edges after the assertion until after the release no transfer is
+       taken (specification, *Resets*).
    * - ``axil_rst_n`` during a transfer
      - Within three core cycles the transfer is dropped without a response. A
        write whose response has been sent has taken effect, and one not yet
@@ -311,6 +323,9 @@ Where requests meet
        they never meet (see *Output order* below).
    * - A sweep start during a flush
      - It waits in the input FIFO until the flush ends.
+   * - ``CTRL.ENABLE`` rises while the engines still finish a sweep
+     - The next sweep start waits in the input FIFO until the engines have
+       finished and the reference-valid bits are cleared. No sweep is lost.
 
 Output order
 ------------
@@ -349,10 +364,17 @@ words in both are:
 Latency
 -------
 
-From the ADC handshake of a sub-sweep's last sample to the output handshake of
-its bin 255, with ``m_axis_phase_tready`` high: ``LATENCY_CYCLES`` = 584 core
-cycles, within two, for every kept sub-sweep. Most sub-sweeps take 582 or 583
-cycles. Sub-sweep 12 takes 586, because its last FFT steps fall in the first
-cycles of a flush, while the framer is still making up the four cycles it
-waited for the next sweep start. ``meander_single`` has the same figure,
-since its one engine is engine 0.
+Latency runs from the ADC handshake of a sub-sweep's last sample to the output
+handshake of its bin 255, with ``m_axis_phase_tready`` high. It is counted as
+the ``core_clk`` rising edges after the ``adc_clk`` edge of the handshake, up
+to and including the edge of the output handshake.
+
+``LATENCY_CYCLES`` is 584 core cycles, and every kept sub-sweep lies within two
+of it (582 to 586). Most sub-sweeps take 582 or 583 cycles. Sub-sweep 12 takes
+up to 586, because its last FFT steps fall in the first cycles of a flush,
+while the framer is still making up the four cycles it waited for the next
+sweep start. A sweep's last three complete sub-sweeps take up to 588 cycles
+when the next sweep start arrives one to three ADC cycles after the sweep's
+last sample, inside the four-cycle watch, or when the sweep ends on an input
+pause (specification, *Throughput and latency*). ``meander_single`` has the
+same figures, since its one engine is engine 0.

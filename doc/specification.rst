@@ -227,10 +227,13 @@ slot of sub-sweep ``j`` is ``j / 2``, so engine 0 uses slots 0 to 7 and
 engine 1 slots 0 to 6. Each word is read once and written once for every four
 bins.
 
-Every sub-sweep has a reference-valid bit. All 15 are cleared when
-``CTRL.ENABLE`` goes from 0 to 1, and by a core reset. A bit is set when its
-sub-sweep's write-back has completed, that is after the word that holds arrival
-index 255 has been written.
+Every sub-sweep has a reference-valid bit. All 15 are cleared by a core reset
+and when the framer arms after ``CTRL.ENABLE`` goes from 0 to 1 (see
+*Enable*). If ``ENABLE`` rises while the engines still finish a sweep, the
+bits are cleared once they have finished it, before the next sweep start is
+taken, and ``REFERENCE_VALID`` reads the old bits until then. A bit is set when
+its sub-sweep's write-back has completed, that is after the word that holds
+arrival index 255 has been written.
 
 For a bin with a valid reference ``r``, the phase difference is
 ``d = (phase - r) mod 65536`` read as signed. For a bin whose sub-sweep has no
@@ -321,15 +324,22 @@ continues, with no flush: 4096 is a multiple of 512, so engine 0's frames stay
 aligned and the new samples push its last bins out. Otherwise the engines
 flush.
 
+A sweep also ends when its input pauses. If no sample has reached the head of
+the input FIFO for six core cycles before the 4096th sample, the framer ends
+the sweep there as a short one and the engines flush. The sub-sweeps already
+complete then leave without waiting for more input, and the samples of that
+sweep that arrive after the pause are dropped as samples before a sweep start.
+At 125 MS/s a pause of ``tvalid`` of up to four ADC cycles never ends a
+sweep, and one of six or more always does.
+
 Flush steps carry zero samples and are paced at the sample rate by a
 fractional counter. From the cycle after the sweep's last step, an accumulator
 adds 25 in every core cycle; a flush step may be taken in a cycle in which it is
 at least 26, and then takes 26 off. The accumulator holds at most 100 (four
 cycles' worth), so a flush that backpressure has stopped resumes at the sample
-rate after at most four back-to-back steps, never with a burst. The four
-cycles of waiting are therefore made up by back-to-back steps at the start of
-the flush, and the last two sub-sweeps of a sweep have the same latency as the
-others. A flush is 546
+rate after at most four back-to-back steps, never with a burst. The cycles of
+waiting before a flush are made up by back-to-back steps at its start, so the
+last sub-sweeps of a flushed sweep leave with the usual latency. A flush is 546
 steps, enough for both engines' last kept frames to leave the FFT.
 
 A sweep start that arrives while a flush runs waits at the head of the input
@@ -357,8 +367,21 @@ core cycles after the last sample of the sweep before.
 
 Latency is counted in core cycles from the ADC handshake of a sub-sweep's last
 sample to the output handshake of its last bin (bin 255), with the output always
-ready. It is the same for every sub-sweep of a sweep, flushed or not, within two
-cycles of the design's figure ``LATENCY_CYCLES``.
+ready (the interface description, *Latency*, gives the count exactly). Every
+sub-sweep lies within two cycles of the design's figure ``LATENCY_CYCLES``
+(582 to 586), except that a sweep's last three complete sub-sweeps take up to
+588 cycles in two cases: when the next sweep start reaches the framer inside
+the four-cycle watch after a gap of one to three ADC cycles, and when the sweep
+ends on an input pause. In both the steps that those sub-sweeps wait for come
+later by the cycles of the gap or the pause, and a continuing sweep does not
+make them up.
+
+Sweeps run back to back without a flush while the next sweep start reaches the
+framer inside the four-cycle watch, and run whole while no gap between samples
+reaches the input pause. With ``core_clk`` at 130 MHz both hold for ``adc_clk``
+down to 29.4 MHz (a period of 34 ns). At 28.9 MHz and below the gaps between
+samples reach the six-cycle pause now and then, and the sweeps they fall in
+end early as short ones.
 
 .. list-table::
    :header-rows: 1
@@ -408,9 +431,14 @@ Enable
 
 While ``CTRL.ENABLE`` is 0 the framer takes samples from the input FIFO and
 drops them, so the front end is never held off. When ``CTRL.ENABLE`` rises, the
-reference-valid bits are cleared and the framer waits for a sweep start. When
-it falls during a sweep, the sweep ends as a short one. The window tables may
-be written and read only while the engines are idle (``STATUS.BUSY`` is 0).
+framer arms once the engines have been idle for three cycles, clears the
+reference-valid bits and then waits for a sweep start. A sweep start that
+arrives before the framer has armed, for example while the flush of a sweep
+that the disable cut short still runs, waits at the head of the input FIFO as
+it does behind a flush. Samples with ``tuser = 0`` are dropped in that time.
+When ``CTRL.ENABLE`` falls during a sweep, the sweep ends as a short one. The
+window tables may be written and read only while the engines are idle
+(``STATUS.BUSY`` is 0).
 
 Sweep lengths
 ~~~~~~~~~~~~~
@@ -425,8 +453,8 @@ Sweep lengths
      - Every kept sub-sweep goes out with ``no_reference`` set and phase 0.
        The second sweep has valid references for the sub-sweeps that the
        first one completed.
-   * - Short sweep: a sweep start, a fall of ``CTRL.ENABLE`` or an ADC reset
-       before the 4096th sample
+   * - Short sweep: a sweep start, a fall of ``CTRL.ENABLE``, an ADC reset or
+       an input pause of six core cycles before the 4096th sample
      - ``SHORT_SWEEPS`` counts it. The sweep start waits in the FIFO while
        the engines flush. Sub-sweeps whose 512 samples all arrived go out as
        usual; the others are discarded, with no word out, and their
@@ -451,9 +479,22 @@ is 0 afterwards), counters, the framer, the engines, the unwrap and packer
 control, and the read side of the input FIFO. The SRAMs keep their contents,
 but nothing read from them is used before it is written again. It also clears
 the write side of the input FIFO at once, so ``s_axis_adc_tready`` is low while
-the core is in reset, and the AXI4-Lite interface, so ``s_axil_awready``,
-``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid``
-are low. ``m_axis_phase_tvalid`` is low. The window tables are kept.
+the core is in reset. ``m_axis_phase_tvalid`` falls at once, also in the middle
+of a sub-sweep and without ``TLAST``. The window tables are kept.
+
+The AXI4-Lite interface is not cleared by ``core_rst_n``, because its host is
+not in reset. It sees the core reset through a two-stage synchronizer, four core
+edges after the assertion at most, and from then on until the same synchronizer
+has seen the release it takes no transfer: ``s_axil_awready``,
+``s_axil_wready`` and ``s_axil_arready`` stay low. A transfer that was taken is
+always answered, and a standing response stays valid until the host takes it.
+A response formed while the core reset is seen is SLVERR, with read data 0, and
+such a write has no effect. A read that is answered at once in the first core
+cycles of the reset may return OKAY with a register's reset value. A write
+answered OKAY may still be lost if the core reset follows it within a few
+cycles. The reset clears every setting anyway, and a window table entry then
+holds either its old or its new value. After the release, ``s_axil_arready``
+rises no earlier than the sixth core edge.
 
 ``adc_rst_n`` clears the write side of the input FIFO at once, with
 ``s_axis_adc_tready`` low. The read side learns of it through a synchronizer and
@@ -466,7 +507,8 @@ anything, because it would otherwise change register inputs asynchronously
 while the core runs. It takes effect within three core cycles and clears the
 AXI4-Lite interface alone: a transaction in progress is dropped without a
 response, and host writes are blocked while it is held. Settings, counters and
-tables are kept.
+tables are kept. Since it is the only reset of the AXI4-Lite interface, it must
+be asserted at power-up together with the other two.
 
 After any reset, ``s_axis_adc_tready`` rises only once both sides of the input
 FIFO are out of reset and empty, and the framer waits for a sweep start. In
@@ -644,24 +686,39 @@ later, such as the spare grid and the revision ties of release 1.1, raise the
 utilization instead of the die (62.86% for the release 1.1 netlist at the
 floorplan, with scan flops counted).
 
-Two RTL changes were made after the freeze, each with its reason:
+The RTL changes made after the freeze, each with its reason:
 
 * Release 1.1 takes the revision field from tie pairs that a metal edit can
   swap (see *Revision field*), because a fix made in metal alone must be able
   to set a new revision.
-* The testbench holds ``test_mode`` high for the first two core edges of its
-  power-on reset, so that every gated clock ticks once in reset (see the
-  verification notes, *Four-state testbench*). The RTL itself is unchanged by
-  this.
+* Release 1.3 leaves a sweep start at the head of the input FIFO while the
+  framer waits to arm after ``CTRL.ENABLE`` rises, because the framer dropped
+  it, and with it the whole sweep, when ``ENABLE`` rose while the engines
+  still finished a sweep (testbench run ``tables``).
+* Release 1.3 ends a sweep after an input pause of six core cycles, because
+  the complete sub-sweeps of a short sweep followed by a retrace gap waited
+  for the next sweep start, up to 1,115 cycles against the limit of 650 (run
+  ``short_long``).
+* Release 1.3 clears the AXI4-Lite interface with ``axil_rst_n`` alone and lets
+  it answer SLVERR while it sees the core reset, because ``core_rst_n`` alone
+  dropped a taken transfer without a response and hung the host (run
+  ``reset_core``).
+* Release 1.3 keeps the history of the phase unit's capture assertions in two
+  flops that the reset clears, because ``$past`` reached back across a reset
+  in which the engine clock did not tick and the check failed on legal input
+  (run ``reset_core`` and every run's power-on in the four-state testbench).
+  Synthesis removes the two flops, and the netlist of this change alone
+  equals the netlist before it.
 
 The single-engine derivative's RTL (revision 2's sources at one engine, with
 ``rtl/``, ``eco/`` and ``single/`` as at commit 708ae65) is frozen from release
 1.3's second part, together with its outline, pins, macro places and grid. A
 later change to ``rtl/``, ``eco/`` or ``single/`` needs a reason from a
-report, a review or a failing test, and is listed here. None has been made.
-The testbench gained two checks in release 1.3 (``reset_adc`` and
-``reset_axil``, see the testbench notes), which reach every level through the
-bench patches without a change to them.
+report, a review or a failing test, and is listed here. The four changes
+of release 1.3 above are the only ones, and they reach every level through
+the shared RTL. The testbench gained checks in ``reset_adc``, ``reset_axil``,
+``reset_core``, ``tables`` and ``short_long`` (see the testbench notes), which
+reach every level through the bench patches without a change to them.
 
 Revision field
 --------------

@@ -137,87 +137,32 @@ reference word is taken on the first edge after the read
 (``tests/cases/four_state_bench_bad/move_capture.py``). The zero-delay
 simulation still gives the right words, and only the assertions catch it.
 
+The bench starts from the power-on of the integration notes: all three resets
+low for eight core cycles with ``test_mode`` low, so every clock gate stays
+shut in the reset and an engine's clock may not tick until the first window
+table write. The capture assertions therefore keep their history of
+``store_reading`` in two flops that the reset clears, rather than in
+``$past``, which would reach back to the unknown values of the one tick before
+the reset, or across a core reset to a read that the reset cancelled. The run
+``reset_core`` asserts its core reset two engine edges after a reference read
+for that reason.
+
 .. list-table::
    :header-rows: 1
 
-   * - Design and bench
+   * - Design and bench (run R24)
      - Result
-     - Run time
-   * - RTL, 11 runs
+   * - RTL, 11 runs, and the copies of revision 1 and 2 (12 runs) and of
+       ``meander_single`` (12 runs)
      - pass
-     - 35 to 37 s
-   * - revision 1 copy, 12 runs
-     - pass
-     - 48 s
+   * - RTL with the phase unit's former ``$past`` history, 11 runs
+     - fail: four failures of ``reference_capture_edge`` after the power-on in
+       every run, and two more after the core reset in ``reset_core``
    * - RTL with the capture one edge early, ``idle``
-     - fail: 1,920 failures of ``reference_capture_edge`` and 960 of
-       ``reference_idle_after_read``, with every word correct
-     - 1.6 s
-   * - RTL with the bench's earlier power-on, 11 runs
-     - fail: four failures of ``reference_capture_edge`` in each run
-     - 39 s
+     - fail, in ``reference_capture_edge`` and ``reference_idle_after_read``,
+       with every word correct
 
 Netlists were not run in this check.
-
-Early failures of the capture check
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
-
-With the bench's earlier power-on, every run on both revisions failed
-``reference_capture_edge`` twice in each engine, on engine 0 at 242.298 and
-249.990 ns and on engine 1 at 334.602 and 342.294 ns (about 770 ns later in
-``tables``). Sign-off's Verilator runs of the bench passed. The cause lies in the
-assertion's history and not in the design.
-
-The phase unit runs on its engine's clock, and the engine's root gate is shut
-through the whole reset. That clock ticks once at 3.846 ns, from the gate's
-unknown latch state and before the reset has reached the unit. It does not
-tick again until the host's first window table write opens the gate. At the
-next two ticks ``$past(rst_n, 2)`` and ``$past(store_reading, 2)`` reach
-back to the first tick and are X, so the property is X and fails. Verilator
-starts the history at 0, and the reset term then holds the check off. A
-``$display`` trace on the unit's clock in ``idle`` shows it (times in ps):
-
-::
-
-      3846 tick=1 core_rst_n=0 rst_n=x store_reading=x capture_valid=x past1_rst_n=x past2_rst_n=x past2_store_reading=x
-    242298 tick=2 core_rst_n=1 rst_n=1 store_reading=0 capture_valid=0 past1_rst_n=x past2_rst_n=x past2_store_reading=x
-    249990 tick=3 core_rst_n=1 rst_n=1 store_reading=0 capture_valid=0 past1_rst_n=1 past2_rst_n=x past2_store_reading=x
-    257682 tick=4 core_rst_n=1 rst_n=1 store_reading=0 capture_valid=0 past1_rst_n=1 past2_rst_n=1 past2_store_reading=0
-
-The failures fall on ticks 2 and 3. The store had not been accessed, and
-``store_reading`` and ``capture_valid`` were 0, so no read could be captured
-on any edge. Nor can the design capture on another edge later.
-``capture_valid`` is ``store_reading`` delayed by two edges of the datapath
-clock, and the datapath gate's enable includes ``store_enable`` and
-``read_launched``, so both edges after a read reach those registers. With a
-known history the check holds in every run on both revisions. No race
-between the engine clock, on which the assertions sample, and the gated
-clocks a delta later was seen either.
-
-The reference store was not involved. The hold warnings at the same times
-come from the window table, whose first write changes the macro's enable in
-the time step of its clock edge. Every macro input is driven by a register
-on the macro's own clock, so each change lands 0 ps after the edge against
-the model's hold time of 1 ns. The warnings therefore appear all through
-every run (2,700 in ``idle``), and because the model's notifier drives
-nothing, they change no value.
-
-The bench's power-on now holds ``test_mode`` high for the first two core
-edges of the reset, which the integration notes allow while the resets are
-asserted. Every clock gate is then open, and each gated clock ticks with its
-reset low:
-
-::
-
-      3846 tick=1 core_rst_n=0 rst_n=0 store_reading=0 capture_valid=0 past1_rst_n=x past2_rst_n=x past2_store_reading=x
-     11538 tick=2 core_rst_n=0 rst_n=0 store_reading=0 capture_valid=0 past1_rst_n=0 past2_rst_n=x past2_store_reading=x
-    242298 tick=3 core_rst_n=1 rst_n=1 store_reading=0 capture_valid=0 past1_rst_n=0 past2_rst_n=0 past2_store_reading=0
-
-Apart from the failures, the runs print the same lines as before, including
-the ``FIGURE`` lines, and sign-off's Verilator runs of the bench still pass.
-Note that registers without a reset in the gated domains now take two edges
-during the reset, so one whose input is constant in reset starts known in
-this bench. The four-state reset check keeps ``test_mode`` low throughout.
 
 Idle power
 ~~~~~~~~~~
