@@ -395,11 +395,12 @@ Spares for revision 2
 
 Revision 2 needs, in each phase unit, 16 flops that tick on every edge of the
 unit's ``datapath_clk``, 16 MUX2, a decode of the CORDIC's last-stage valid
-and tag, and select buffers. Before the edit was written the free spares of
-revision 1's routed layout were counted by query (``scripts/spare_count.tcl``
-on the DEF), by clock branch and by distance from each compare, taken as the
-place of the unit's ``out_faded`` register. The two compares lie 136 um
-apart, east of the spine, so the gate counts of the two units overlap.
+and tag, and select buffers. The free spares of revision 1's routed layout
+are counted by query (``make rev2-spares``, ``scripts/spare_count.tcl`` on the
+DEF), by clock branch and by distance from each compare, taken as the place of
+the unit's ``out_faded`` register. The two compares lie about 400 um apart,
+east of the spine, so the gate counts of the two units overlap. The counts
+below are from the layouts of run R25.
 
 .. list-table::
    :header-rows: 1
@@ -409,25 +410,25 @@ apart, east of the spine, so the gate counts of the two units overlap.
      - 400 to 800 um
      - Farther
    * - Flops on engine 0's ``datapath_clk``
-     - 2
-     - 17
+     - 11
+     - 8
      - 0
    * - Flops on engine 1's ``datapath_clk``
-     - 4
-     - 9
+     - 2
+     - 11
      - 0
    * - Flops on either engine's ``engine_clk``
      - 0
      - 0
      - 0
    * - MUX2 near engine 0's compare
-     - 6
-     - 30
-     - 74
+     - 10
+     - 19
+     - 81
    * - MUX2 near engine 1's compare
-     - 8
-     - 25
-     - 77
+     - 6
+     - 26
+     - 78
 
 No spare flop sits on ``engine_clk``, because that branch itself clocks only
 the entry registers, and each grid flop took the branch that most flops
@@ -436,14 +437,16 @@ of 16. ``flow/rev2.tcl`` takes the 16 nearest flops of the branch where they
 exist, and otherwise the nearest grid flops of another branch outside the
 phase units, whose clock pin it moves onto the nearest leaf of the branch
 with fewer than eight sinks. That is a change of metal alone, listed under
-the frozen check's exceptions. The copies lie 350 to 770 um from their
-compare. Multiplexers and gates were never short.
+the frozen check's exceptions. The copies lie 56 to 813 um from their
+compare. A compare pin that takes its copy bit inverted gets the free
+inverter with the least detour between the copy flop and the pin, so that
+the copy net does not run past the pin to a far inverter. Multiplexers and
+gates were never short.
 
-The edit uses 130 spares: 32 flops, 32 MUX2, 30 inverters (the compares take
-most bits inverted), 10 NOR2, 4 NAND2, 2 AND2 and 20 BUF2 (four select
-buffers and one for each register file bit, which now reaches both engines'
-multiplexers). Free spares by region, thirds of the core's width and halves
-of its height, before and after:
+The edit uses 122 spares: 32 flops, 32 MUX2, 22 inverters, 10 NOR2, 4 NAND2,
+2 AND2 and 20 BUF2 (four select buffers and one for each register file bit,
+which now reaches both engines' multiplexers). Free spares by region, thirds
+of the core's width and halves of its height, before and after:
 
 .. list-table::
    :header-rows: 1
@@ -454,20 +457,20 @@ of its height, before and after:
      - Gates before
      - Gates after
    * - North, west
-     - 16
-     - 16
+     - 20
+     - 20
      - 117
      - 117
    * - North, middle
      - 20
      - 19
      - 130
-     - 119
+     - 120
    * - North, east
      - 26
      - 11
-     - 141
-     - 90
+     - 142
+     - 97
    * - South, west
      - 16
      - 16
@@ -475,18 +478,18 @@ of its height, before and after:
      - 104
    * - South, middle
      - 20
-     - 20
+     - 19
      - 130
-     - 130
+     - 129
    * - South, east
      - 17
-     - 1
-     - 127
-     - 91
+     - 2
+     - 126
+     - 92
 
 After revision 2 the phase units have no free flop on their ``datapath_clk``
 within 800 um except three of engine 0's, and the east half of the core keeps
-12 flops and 181 gates for a later fix. The register file's region and the
+13 flops and 189 gates for a later fix. The register file's region and the
 unwrap channel hold no cluster, 564 um from the nearest, which is a limit of
 the base layers that no metal fix can lift.
 

@@ -84,10 +84,9 @@ routed layout, one corner per session, they give the same worst setup and hold
 slack for every clock as the block's own constraints, within 1.2 ps on both
 revisions of R15, 2.3 ps on revision 2's layout of R18 and 1.5 ps on those of
 R12. Since the views read each corner's own parasitics (run R21), the three
-revisions agree within 2.1 ps and the derivative within 11.3 ps (its
-AXI4-Lite setup at the slow corner, where the register nearest the mean at
-all three corners lies furthest from the slow corner's mean); ``make
-handoff`` fails beyond 15 ps (5 ps before R21).
+revisions agreed within 2.1 ps and the derivative within 11.3 ps on the
+layouts of R22, and within 0.9 and 1.1 ps on those of R25; ``make handoff``
+fails beyond 15 ps (5 ps before R21).
 
 Latency
 -------

@@ -379,9 +379,9 @@ make them up.
 Sweeps run back to back without a flush while the next sweep start reaches the
 framer inside the four-cycle watch, and run whole while no gap between samples
 reaches the input pause. With ``core_clk`` at 130 MHz both hold for ``adc_clk``
-down to 29.4 MHz (a period of 34 ns). At 28.9 MHz and below the gaps between
-samples reach the six-cycle pause now and then, and the sweeps they fall in
-end early as short ones.
+down to 29.4 MHz (a period of 34 ns). At 29.0 MHz (34.5 ns) and below, the
+gaps between samples reach the six-cycle pause now and then, and the sweeps
+they fall in end early as short ones.
 
 .. list-table::
    :header-rows: 1

@@ -271,12 +271,35 @@ decided something is listed beside its row.
      - 0.798
      - :doc:`r23_single_record`
 
-``signoff.csv`` holds the figures that sign-off recorded in R18 for the
-three revisions (written again unchanged in R22) and in R22 for the
-derivative.
-``floorplan.png`` shows the placed base layout of R15 with its spare cells
-and ``layout.png`` the routed base layout of R15, which R18 rebuilt
-unchanged. ``rev2_edit.png`` shows revision 2's layout, the same in R17 and
-R18, with the spares that its edit used. ``single_floorplan.png`` and
-``single_layout.png`` show the derivative's placed and routed layouts of
-R22, the same as R21's and R23's (commit 077e5f9's flow).
+   * - R24
+     - c5ed7f8 to 35053ae
+     - four mends in the shared RTL with their bench runs, before and after;
+       the four configurations laid out again, sign-off's timing, crossing,
+       structure, frozen and mutant checks and the equivalence proofs
+     - +0.529 base and revisions, +0.751 derivative
+     - 0
+     - +0.035, +0.063 derivative (fast)
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`r24_rtl_mends`
+
+   * - R25
+     - e7daa14
+     - ``make signoff SIGNOFF_FLAGS=--record`` on the mended RTL, four
+       configurations in 188 minutes: SIGNOFF PASS on all four, every own
+       check passed, exit 0
+     - +0.529 base and revisions, +0.751 derivative
+     - 0
+     - +0.035, +0.063 derivative (fast)
+     - 0
+     - 0
+     - 1.470, 0.800 derivative
+     - :doc:`r25_signoff_four`
+
+``signoff.csv`` holds the figures that sign-off recorded in R25 for the four
+configurations. ``floorplan.png`` shows the placed base layout with its spare
+cells and ``layout.png`` the routed base layout, ``rev2_edit.png`` revision
+2's layout with the spares that its edit used, and ``single_floorplan.png``
+and ``single_layout.png`` the derivative's placed and routed layouts, all of
+R24's flow at commit 35053ae, which R25 rebuilt unchanged.

@@ -15,65 +15,59 @@ with one engine and seven SRAMs, `meander_single`, is a second level.
 
 ## Targets and results
 
-Release 1.2 is signed off in three revisions. The base revision
-(`meander`), revision 1 after the late change (`meander-eco`, an edit of the
-routed base layout) and revision 2 (`meander-rev2`, an edit of revision 1's
-routed layout in the metal and via layers alone) each gave SIGNOFF PASS in
-run R18, one `make signoff SIGNOFF_FLAGS=--record` call in a clean checkout
-of commit f2e6ef5, with the kit's extra DRC rules run, and the project's own
-checks passed on all three layouts in the same call, which exited 0
-(`runs/r18_signoff_three.rst`). Release 1.2 is commit a9d805c, which records
-R18. After f2e6ef5 it changes documents, run records, `runs/signoff.csv`, the
-order of CI's checks and two report targets (`make rev2-spares` and
-`make rev2-copy-paths`, with a report mode of the hand-off session script),
-none of which a layout or a sign-off check reads. `signoff run --release`
-passed on all three configurations at a9d805c, with the lock and R18's
-recorded figures checked (run R19, `runs/r19_release.rst`). Every figure
-below is from R18 unless the last column names another run; R19's setup,
-hold, power and cell figures equal R18's, and `runs/index.rst` gives each
-run's commit.
+Release 1.2 (commit a9d805c) signed off the base revision (`meander`),
+revision 1 after the late change (`meander-eco`, an edit of the routed base
+layout) and revision 2 (`meander-rev2`, an edit of revision 1's routed layout
+in the metal and via layers alone) in runs R18 and R19.
 
 Release 1.3 adds `meander_single`, the derivative with one engine, which
 carries revision 2's function, sends a phase sample per bin every 512
-samples and has its own outline and floorplan. It is not released yet. Its
-outline is now a locked goal (`die_area_um2` at most 2,258,400 um2), and its
-outline, pins, macro places, grid and RTL are fixed (`make
-single-check-floorplan` holds the layout to tables in `flow/single/`). Its
-flow sets the vias to the technology LEF's resistance, as sign-off extracts
-them (run R21, `runs/r21_timing_correlation.rst`). Run R22
-(`runs/r22_signoff_four.rst`), one `make signoff SIGNOFF_FLAGS=--record`
-call in a clean clone of commit 4a03933, rebuilt the four layouts and passed
-every check of all four configurations with the extra DRC rules, the digest
-comparison and every own check, except the derivative's `record`: the run
-wrote its figures while `signoff/pending` still listed that check, so it
-failed on the stale row and the call exited with an error. The figures are
-committed and the row is gone (commit 1c7e9c6); run R23 signs the derivative
-off with its record compared (`runs/r23_single_record.rst`). The recorded
-call that exits 0 and `signoff run --release` on the four configurations are
-still open. The derivative's column below is from R22. CI (`make ci`)
-passed alone in a clean clone of 1c7e9c6 in 10 minutes (R23).
+samples and has its own outline and floorplan (runs R20 to R23). It also
+mends four faults in the RTL that every configuration shares: a sweep lost
+after a re-enable during a flush, a host transfer dropped by a core reset,
+the sub-sweeps of a short sweep held until the next sweep start, and a
+capture assertion that failed after a reset (the specification lists each
+change with its reason, and run R24 gives the bench runs before and after).
+So every configuration is laid out again from the mended RTL: the base from
+its netlist, revision 1 as the late change's edit of the new base, revision 2
+as the metal edit of the new revision 1, and the derivative on its fixed
+outline, pins, macro places and grid. Run R25 (`runs/r25_signoff_four.rst`),
+one `make signoff SIGNOFF_FLAGS=--record` call in a clean clone of commit
+e7daa14, gave SIGNOFF PASS on all four configurations with the kit's extra
+DRC rules, and every own check passed on the four layouts in the same call,
+which exited 0 after 188 minutes. The commits after e7daa14 change documents,
+run records and `runs/signoff.csv` alone. Release 1.3 is not released yet:
+`signoff run --release` has not run on the four configurations. Every figure
+below is from R25, and `runs/index.rst` gives each run's commit.
 
-| Target | Limit | Base | Revision 1 | Revision 2 | Derivative (R22) | Run (three revisions) |
-|---|---|---|---|---|---|---|
-| `core_clk` setup, slow corner (1.08 V, 125 C), functional mode | 130 MHz (7.692 ns), 3% uncertainty | +0.612 ns | +0.381 ns | +0.332 ns | +0.739 ns | R18, R22 |
-| `adc_clk` setup, slow corner, functional mode | 125 MHz (8.000 ns) | +2.629 ns | +2.629 ns | +2.629 ns | +2.633 ns | R18 |
-| `axil_clk` setup, slow corner, functional mode | 65 MHz (15.385 ns) | +2.531 ns | +2.531 ns | +2.531 ns | +2.642 ns | R18 |
-| Hold, fast corner (1.32 V, -40 C), both modes | 50 ps uncertainty | +0.035 ns | +0.035 ns | +0.035 ns | +0.028 ns (into an SRAM's write address; rests on the SRAM's characterized fast Liberty, R21) | R18, R22 |
-| Hold, slow corner, both modes | 50 ps uncertainty | +0.188 ns | +0.196 ns | +0.195 ns | +0.183 ns | R18 |
-| Scan shift mode setup, slow corner | 25 MHz (40 ns) | +10.56 ns (reset) | +10.56 ns | +10.55 ns | +12.25 ns | R18 |
-| Port budgets: ADC stream, phase stream, AXI4-Lite | 3.6, 3.1, 7.7 ns outside | applied and met; port skew 0.075 ns | same | applied and met; port skew 0.071 ns | applied and met; port skew 0.084 ns | R18 |
-| Outline | 3:2 at 63% starting utilization, die at most 3,973,200 um2 | 2,433.12 x 1,632.96 um (3,973,188 um2), fixed since RTL freeze; 62.86% at the floorplan, 64.17% placed | same, frozen | same, frozen | own outline: 1,832.64 x 1,232.28 um (2,258,325.6 um2, locked goal at most 2,258,400), 3:2 core at 62.94% at the floorplan, 64.4% after routing (sign-off's utilization) | R18 |
-| Pins | ADC west, phase stream east, AXI4-Lite and clocks north | release 1.0's places (floorplan check) | frozen | frozen | same edges, placed by interface, fixed by the pin table of release 1.3 (floorplan check) | R18 |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required (routing check) | same | same, TopMetal1 and TopVia1 unchanged from revision 1 | as required (routing check) | R18 |
-| Static IR drop, fed at the chip grid's crossings | 3% per rail | 0.080% VDD, 0.086% VSS | same | same | 0.129% VDD, 0.083% VSS | R18 |
-| `core_clk` tree, every register and SRAM pin, slow corner | 3.0 ns insertion, 0.6 ns skew | 1.723 to 2.092 ns, 0.368 ns | 1.724 to 2.092 ns, 0.368 ns | 1.725 to 2.092 ns, 0.367 ns | 2.092 to 2.405 ns, 0.312 ns | R22, `make check-clock-tree` on each corner's own parasitics (R18 read the nominal SPEF: 1.614 to 1.970 ns, 0.356 ns on the base) |
-| Idle standard-cell power, from the bench's idle and sustained runs | at most 15% of full load | 4.27% | 4.27% | 4.26% (4.734 mW idle) | 6.84% (4.135 mW idle) | R18, R22, `make idle-power` |
-| Throughput | 1000 samples per 1000 offered | 1000 | 1000 | 1000 | 1000 | R18 (bench `workload`) |
-| Latency | at most 650 core cycles | 586 (584 within two for every sub-sweep) | 586 | 586 | 586 | R18 (bench `workload`) |
-| Cells added or moved by the change | at most 300 (late change); none (revision 2, metal only) | n/a | 23 added (spare flops renamed by the edit), 0 moved | 0 added, removed, resized or moved; 130 spares reconnected | n/a | R18 (frozen check) |
-| Base layers of revision 1 | as on wafers (digest of release 1.1) | n/a | match the digest | only metal and via masks change (Metal1 to Metal5, Via1 to Via4) | n/a | R18, `make rev1-base-check rev2-masks` |
-| DRC (main and extra rules), LVS, antennas, router violations | none | clean | clean | clean | clean | R18 |
-| Cells | about 105,000 planned, 210,000 at most | 77,053 synthesized, 90,282 placed | 77,812 synthesized from the patched RTL, 90,282 placed | 77,934 synthesized from the patched RTL, 90,282 placed | 57,750 planned, 115,500 at most: 41,142 synthesized, 48,803 placed | R18 |
+The comparisons with earlier releases no longer hold for these layouts and
+are out of the build and CI: revision 1's base layers against release 1.1's
+digest (`make rev1-base-check`) and the three revisions against release
+1.2's digests (`make release-digests`) pass only on the layouts of commits up
+to 4d3f0e6, and `flow/single/pins.tcl`, which placed the derivative's pins,
+ran in its flow up to the same commit.
+
+| Target | Limit | Base | Revision 1 | Revision 2 | Derivative |
+|---|---|---|---|---|---|
+| `core_clk` setup, slow corner (1.08 V, 125 C), functional mode | 130 MHz (7.692 ns), 3% uncertainty | +0.529 ns | +0.529 ns | +0.529 ns | +0.751 ns |
+| `adc_clk` setup, slow corner, functional mode | 125 MHz (8.000 ns) | +2.574 ns | +2.574 ns | +2.574 ns | +3.000 ns |
+| `axil_clk` setup, slow corner, functional mode | 65 MHz (15.385 ns) | +2.570 ns | +2.550 ns | +2.536 ns | +2.338 ns |
+| Hold, fast corner (1.32 V, -40 C), both modes | 50 ps uncertainty | +0.035 ns | +0.035 ns | +0.035 ns | +0.063 ns |
+| Hold, slow corner, both modes | 50 ps uncertainty | +0.188 ns | +0.188 ns | +0.188 ns | +0.184 ns |
+| Scan shift mode setup, slow corner | 25 MHz (40 ns) | +9.50 ns (reset) | +9.50 ns | +9.50 ns | +10.73 ns |
+| Port budgets: ADC stream, phase stream, AXI4-Lite | 3.6, 3.1, 7.7 ns outside | applied and met; port skew 0.116 ns | same | same | applied and met; port skew 0.055 ns |
+| Outline | 3:2 at 63% starting utilization, die at most 3,973,200 um2 | 2,433.12 x 1,632.96 um (3,973,188 um2), fixed since RTL freeze; 63.02% at the floorplan, 64.48% after routing (sign-off's utilization) | same | same | own outline: 1,832.64 x 1,232.28 um (2,258,325.6 um2, locked goal at most 2,258,400), 3:2 core at 62.92% at the floorplan, 64.50% after routing |
+| Pins | ADC west, phase stream east, AXI4-Lite and clocks north | release 1.0's places (floorplan check) | same | same | same edges, from its pin table of release 1.3 (floorplan check) |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required (routing check) | same | same, TopMetal1 and TopVia1 unchanged from revision 1 | as required (routing check) |
+| Static IR drop, fed at the chip grid's crossings | 3% per rail | 0.095% VDD, 0.081% VSS | same | same | 0.098% VDD, 0.076% VSS |
+| `core_clk` tree, every register and SRAM pin, slow corner | 3.0 ns insertion, 0.6 ns skew | 1.860 to 2.239 ns, 0.379 ns | 1.860 to 2.239 ns, 0.379 ns | 1.860 to 2.240 ns, 0.380 ns | 1.685 to 2.111 ns, 0.425 ns (`make check-clock-tree` on each corner's own parasitics) |
+| Idle standard-cell power, from the bench's idle and sustained runs | at most 15% of full load | 4.19% (4.678 mW idle) | 4.19% | 4.18% | 7.16% (4.379 mW idle) (`make idle-power`) |
+| Throughput | 1000 samples per 1000 offered | 1000 | 1000 | 1000 | 1000 (bench `workload`) |
+| Latency | at most 650 core cycles | 586: 582 to 586 for every sub-sweep, up to 588 for a sweep's last three after a close next start or an input pause | 586 | 586 | 586 |
+| Cells added or moved by the change | at most 300 (late change); none (revision 2, metal only) | n/a | 23 added (spare flops renamed by the edit), 0 moved | 0 added, removed, resized or moved; 122 spares reconnected | n/a |
+| Masks of revision 2 | metal and via layers alone against revision 1 | n/a | n/a | only Metal1 to Metal5 and Via1 to Via4 change (`make rev2-masks`) | n/a |
+| DRC (main and extra rules), LVS, antennas, router violations | none | clean | clean | clean | clean |
+| Cells | about 105,000 planned, 210,000 at most | 77,667 synthesized, 91,173 placed | 77,891 synthesized from the patched RTL, 91,173 placed | 77,866 synthesized from the patched RTL, 91,173 placed | 57,750 planned, 115,500 at most: 40,998 synthesized, 49,018 placed |
 
 Metal fill and density are the chip's and were not checked on the block
 alone.
@@ -89,14 +83,13 @@ commits.
 | 1.0 | ad5c4c5 | base revision and revision 1 | R12, R13 |
 | 1.1 | fb0d65d | both revisions with spare grid, fixed outline and revision ties | R15, R16 |
 | 1.2 | a9d805c | revision 2 in metal alone, beside both earlier revisions | R17, R18, R19 |
-| 1.3 | not released yet | adds the single-engine derivative: signed off at 1c7e9c6 (R23); the recorded call of R22 failed only the derivative's record on a stale pending row; the release bars are open | R20, R21, R22, R23 |
+| 1.3 | not released yet | adds the single-engine derivative and mends four faults of the shared RTL; all four configurations signed off at e7daa14 (R25); the release bars are open | R20 to R25 |
 
 ## Status
 
-The RTL is frozen at commit 3c46960, with two changes since, each with its
+The RTL is frozen at commit 3c46960, with five changes since, each with its
 reason in the specification: the revision field comes from tie pairs that a
-metal edit can swap, and the testbench ticks every gated clock once in its
-power-on reset. The late change is a patch on a copy of the RTL (`eco/`) and
+metal edit can swap (release 1.1), and the four mends of release 1.3. The late change is a patch on a copy of the RTL (`eco/`) and
 an edit of the routed base database (`flow/eco.tcl`): it uses 110 spare cells
 and adds none, sets revision 1 by moving one gate pin to the other tie, is
 proved equal to the patched RTL, and keeps the macros, pins, outline, power
@@ -104,13 +97,12 @@ grid and clock tree of the base layout.
 
 Revision 2 holds the fade floor for each sub-sweep (`eco/rev2/`, applied to a
 copy of revision 1's sources). `flow/rev2.tcl` makes it on revision 1's routed
-database by reconnecting 130 spare cells and routing the touched nets again:
+database by reconnecting 122 spare cells and routing the touched nets again:
 no cell is added, removed, resized or moved, fill included, and only the
 Metal1 to Metal5 and Via1 to Via4 masks change. Three of the copy flops are
 grid flops whose clock pin moved onto a leaf of engine 1's datapath clock,
-because that branch held 13 free flops. The build stops unless the rebuilt
-revision 1 matches `flow/rev1_base.digest`, taken from a rebuild of release
-1.1's commit. The edited netlist is proved equal to revision 2's RTL.
+because that branch held 13 free flops. The edited netlist is proved equal to
+revision 2's RTL.
 
 For a later fix in metal alone, 51 spare clusters sit on a 180 um grid over
 the standard-cell area, beside larger sites at the three stores and the
@@ -130,19 +122,15 @@ grid that the block expects, the latency offset, and the rule that
 
 The derivative is built from revision 2's patched sources at one engine
 (`make single-sources`), with the engine count set by the define
-`MEANDER_NUM_ENGINES` for the RTL and the bench alike. The define gives 2
-where it is undefined, and the three released layouts, rebuilt from this
-checkout, equal the digests of release 1.2's build in every component and
-GDS layer (`make release-digests`). Its bench is revision 2's at one engine,
-patched by `single/tb.patch`. Its layout has three macro rows, a spare grid
-of its own, revision ties that read revision 2 and the base's 17 scan
-chains (`doc/floorplan.rst`). `make signoff` judges all four
-configurations in two lanes; its recorded run R22 took 175 minutes and
-passed everything but the derivative's `record`, which the stale pending row
-failed (see above). `make handoff` now writes the derivative's views too, and
-every hand-off and own timing report reads each corner's own parasitics,
-extracted with the LEF's via resistances and scaled as sign-off scales them
-(R21).
+`MEANDER_NUM_ENGINES` for the RTL and the bench alike; the define gives 2
+where it is undefined. Its bench is revision 2's at one engine, patched by
+`single/tb.patch`. Its layout has three macro rows, a spare grid of its own,
+revision ties that read revision 2, the base's 17 scan chains, and pins
+placed from its own pin table (`doc/floorplan.rst`). `make signoff` judges
+all four configurations in two lanes (R25). `make handoff` writes the
+derivative's views too, and every hand-off and own timing report reads each
+corner's own parasitics, extracted with the LEF's via resistances and scaled
+as sign-off scales them (R21).
 
 Known weaknesses are listed where they are found: the mutant survivors in
 `tb/README.rst` (with the review draws' survivors: each caught by a new bench
@@ -179,7 +167,7 @@ equivalence run on the tools that `tools/README.rst` lists.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, in two halves side by side. The function half runs the model's self-checks at two engines and at one, then three parts at once: sign-off's lock, design, bench, mutant and coverage checks on the base; the four-state reset and top-bench checks; and the unit benches of revisions 1 and 2 with their bad-input runs and the derivative's floor-edge run on revision 1's RTL. The layout half runs synthesis and the flow to GDS of the three revisions, with the derivative's layout beside them followed at once by its bench, early and layout checks (on half of the cores) and equivalence; after the released layouts come the floorplan checks, revision 1's base-layer digest, revision 2's mask list, the released layouts against release 1.2's digests, and then, side by side on a quarter of the cores each, the base revision's early sign-off check and equivalence, the bench and equivalence of revisions 1 and 2, and each released layout's layout checks where its digest differs, each bad-input check included |
+| `make ci` | the test command, in two halves side by side. The function half runs the model's self-checks at two engines and at one, then three parts at once: sign-off's lock, design, bench, mutant and coverage checks on the base; the four-state reset and top-bench checks; and the unit benches of revisions 1 and 2 with their bad-input runs and the derivative's floor-edge run on revision 1's RTL. The layout half runs synthesis and the flow to GDS of the three revisions, with the derivative's layout beside them followed at once by its bench, early and layout checks and equivalence; after the three revisions' layouts come the floorplan checks and revision 2's mask list, and then, side by side on a quarter of the cores each, the base revision's early sign-off check, layout checks and equivalence, and the bench, layout and frozen checks and equivalence of revisions 1 and 2, each bad-input check included |
 | `make synth` | synthesis into `build/synth/` |
 | `make cells` | cell count by unit |
 | `make place`, `make layout` | the flow through detailed placement, or to GDS |
@@ -187,10 +175,11 @@ equivalence run on the tools that `tools/README.rst` lists.
 | `make equiv` | equivalence of the netlist with the RTL |
 | `make eco-sources`, `make eco-layout` | the patched copy of the sources in `build/eco/src/`, and the late change's edit of the routed base layout to GDS |
 | `make eco-equiv`, `make eco-units` | equivalence of the edited netlist with the patched RTL, and the unit benches at revision 1 |
-| `make signoff` | the four layouts to GDS, the whole sign-off command on the three revisions and the derivative in two lanes of two with the extra DRC rules, the released layouts against release 1.2's digests, and the project's own checks on the four layouts; `SIGNOFF_FLAGS` adds `--record` or `--release` |
+| `make signoff` | the four layouts to GDS, the whole sign-off command on the three revisions and the derivative in two lanes of two with the extra DRC rules, and the project's own checks on the four layouts; `SIGNOFF_FLAGS` adds `--record` or `--release` |
 | `make rev2-sources`, `make rev2-layout` | revision 2's patched copy in `build/rev2/src/`, and its metal-only edit of revision 1's routed layout to GDS |
 | `make rev2-equiv`, `make rev2-units`, `make rev2-units-bad`, `make rev2-checks` | equivalence of revision 2's netlist with its RTL, its unit benches, the phase bench on five broken copies of the fade floor's copy, and the own checks on its layout |
-| `make rev1-base-check`, `make rev2-masks` | revision 1's base layers against the committed digest, and revision 2's mask list |
+| `make rev2-masks` | revision 2's mask list against revision 1 |
+| `make rev1-base-check`, `make release-digests` | revision 1's base layers against release 1.1's digest, and the three revisions against release 1.2's digests; they hold for the layouts of commits up to 4d3f0e6 and run neither in the build nor in CI |
 | `make rev2-spares` | free spares of revision 1's layout by phase unit, clock branch and distance, and revision 2's copy flops with their clocks and distances |
 | `make rev2-copy-paths` | the worst setup and hold paths into and out of revision 2's copy flops, one timing session a corner on the parasitics of that corner |
 | `make handoff` | hand-off views of the three revisions and of the derivative in `build/handoff/base/`, `build/handoff/eco/`, `build/handoff/rev2/` and `build/handoff/single/` |
@@ -198,7 +187,6 @@ equivalence run on the tools that `tools/README.rst` lists.
 | `make single-layout`, `make single-check-floorplan`, `make single-density` | the derivative's flow to GDS, its floorplan check, and the density of each region and half of its placed layout |
 | `make DIR/6_final_slow.spef` (and `_typ`, `_fast`) | a routed layout's parasitics at one corner, as the clock tree check, the hand-off and the copy-path report read them |
 | `make single-equiv`, `make single-checks`, `make single-bench-bad` | the derivative's equivalence, its own checks on its layout, and its floor-edge run on revision 1's RTL, which must fail |
-| `make release-digests`, `make release-digests-check` | the released layouts against release 1.2's digests, listing the revisions that differ, or failing on any |
 | `make units` | the unit testbenches |
 
 `build/` may be a link to a scratch folder. Everything in it is rebuilt from
