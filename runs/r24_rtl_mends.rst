@@ -67,7 +67,10 @@ on the old phase unit alone for the last row.
 
 ``reset_core`` asserts its in-sweep reset five core cycles later than before.
 Of eight delays tried on the old phase unit, 5 and 6 cycles put the reset two
-engine edges after a reference read and fail the check. Two sub-sweeps now
+engine edges after a reference read and fail the check. With that delay the
+old assertion also fails after the core reset on the copies of revision 1,
+revision 2 and the derivative (6, 6 and 3 failures in ``reset_core``, of
+which 4, 4 and 2 follow the power-on). Two sub-sweeps now
 take more than 586 cycles (587 in ``short_long``, after the one-sample sweep,
 and 588 in ``tables``, at the end of the sweep that the pause ended), each
 among the last three complete sub-sweeps of its sweep. The bench allows two
