@@ -127,3 +127,12 @@ Not checked here
 - ``signoff run --release`` on the four configurations.
 - The comparisons with release 1.1's and 1.2's digests, which the new layouts
   cannot meet (see the README).
+
+CI
+--
+
+``.ci/run`` ran in a clean clone of commit 33a5f1d with an empty HOME, alone
+on the machine: it passed in 1,187 seconds (``CI: 19 min`` by its own count),
+at a peak of 25.9 GB in use. It now runs the layout checks of all four
+layouts, the frozen checks of both revisions and the four equivalence proofs
+on every landing. The commits after 33a5f1d change run records alone.
