@@ -14,9 +14,10 @@ block synchronizes everything that crosses between them, so their phase and
 frequency may drift freely. ``adc_clk`` must not be faster than ``core_clk``
 times 125/130 for long, because the input FIFO holds only 16 samples and the
 block takes at most one sample per core cycle. With ``core_clk`` at 130 MHz,
-sweeps run whole and back to back for ``adc_clk`` down to 29.4 MHz, and more
-slowly some end early on the framer's input pause (specification,
-*Throughput and latency*). ``adc_clk`` may stop two rising edges after the last
+``adc_clk`` may run down to 40 MHz (a period of 25 ns), the lowest rate the
+block is rated for. Below 36 MHz a sweep whose start waited behind a flush can
+end after its first 16 samples and be lost, and back-to-back sweeps can flush
+and hold the input off (specification, *Throughput and latency*). ``adc_clk`` may stop two rising edges after the last
 handshake, not earlier, or the last sample stays in the input FIFO until it
 runs again.
 
@@ -95,11 +96,12 @@ The packet builder can timestamp the phase words by a fixed offset. We count
 in core cycles from the ADC handshake of a sub-sweep's last sample to the
 output handshake of its bin 255, with ``m_axis_phase_tready`` high. That
 offset is ``LATENCY_CYCLES`` = 584 cycles. Every sub-sweep lies within two
-cycles of it, and a sweep's last three complete sub-sweeps take up to 588
-cycles when the next sweep start follows the sweep's last sample by one to
-three ADC cycles or when the sweep ends on an input pause (*Meander-OFDR
-interface*, "Latency"). The testbench measures 582 to 588 cycles on the RTL
-(*Top-level testbench*, "Checks"). A stall of the phase stream delays the words
+cycles of it. A sweep's last three complete sub-sweeps take up to 588 cycles
+when the next sweep start follows the sweep's last sample by one to three ADC
+cycles, and up to 589 cycles when the sweep ends on an input pause
+(*Meander-OFDR interface*, "Latency"). The testbench's runs measure 582 to 588
+cycles on the RTL (*Top-level testbench*, "Checks"), and it allows up to 589
+for those sub-sweeps. A stall of the phase stream delays the words
 behind it by the length of the stall, so the fixed offset holds only while the
 packet builder keeps up.
 

@@ -375,6 +375,6 @@ up to 586, because its last FFT steps fall in the first cycles of a flush,
 while the framer is still making up the four cycles it waited for the next
 sweep start. A sweep's last three complete sub-sweeps take up to 588 cycles
 when the next sweep start arrives one to three ADC cycles after the sweep's
-last sample, inside the four-cycle watch, or when the sweep ends on an input
-pause (specification, *Throughput and latency*). ``meander_single`` has the
+last sample, inside the four-cycle watch, and up to 589 cycles when the sweep
+ends on an input pause (specification, *Throughput and latency*). ``meander_single`` has the
 same figures, since its one engine is engine 0.

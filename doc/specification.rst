@@ -369,19 +369,40 @@ Latency is counted in core cycles from the ADC handshake of a sub-sweep's last
 sample to the output handshake of its last bin (bin 255), with the output always
 ready (the interface description, *Latency*, gives the count exactly). Every
 sub-sweep lies within two cycles of the design's figure ``LATENCY_CYCLES``
-(582 to 586), except that a sweep's last three complete sub-sweeps take up to
-588 cycles in two cases: when the next sweep start reaches the framer inside
-the four-cycle watch after a gap of one to three ADC cycles, and when the sweep
-ends on an input pause. In both the steps that those sub-sweeps wait for come
-later by the cycles of the gap or the pause, and a continuing sweep does not
-make them up.
+(582 to 586), except that a sweep's last three complete sub-sweeps take more
+in two cases. When the next sweep start reaches the framer inside the
+four-cycle watch after a gap of one to three ADC cycles, they take up to 588
+cycles. When the sweep ends on an input pause, they take up to 589 cycles
+(run R26): the flush starts six cycles after the sweep's last sample, and the
+flush accumulator, capped at four cycles' worth, gains back one cycle only on
+every 25 back-to-back steps, so a sub-sweep that needs only the first steps of
+the flush leaves nearly the whole wait late. A continuing sweep does not make
+up the steps that those sub-sweeps wait for.
 
 Sweeps run back to back without a flush while the next sweep start reaches the
-framer inside the four-cycle watch, and run whole while no gap between samples
-reaches the input pause. With ``core_clk`` at 130 MHz both hold for ``adc_clk``
-down to 29.4 MHz (a period of 34 ns). At 29.0 MHz (34.5 ns) and below, the
-gaps between samples reach the six-cycle pause now and then, and the sweeps
-they fall in end early as short ones.
+framer inside the four-cycle watch, and a sweep whose start waits behind a
+flush runs whole while the input FIFO refills before its head stays empty for
+the six-cycle input pause. With ``core_clk`` at 130 MHz both hold for
+``adc_clk`` down to 40 MHz (a period of 25 ns), the lowest rate the block is
+rated for. Simulations found neither fault down to 36.0 MHz (27.75 ns) and
+both below it (run R26):
+
+- A sweep whose start waited at the head of the input FIFO behind a flush can
+  end after its first 16 samples. When the flush ends, the framer takes the
+  start and the 16 samples queued behind it in about 16 core cycles, the write
+  side learns of the freed room only through its synchronizer at the slow
+  clock, and the FIFO head stays empty for six core cycles. The sweep is
+  counted in ``SHORT_SWEEPS``, none of its words come out, and its other
+  samples are dropped as samples before a sweep start. Seen from 35.9 MHz
+  (27.875 ns) downward, at some periods and not at others.
+- In back-to-back sweeps the next start can reach the framer after the
+  four-cycle watch. The engines then flush and ``s_axis_adc_tready`` falls for
+  about 128 ADC cycles, and the sweep behind it can be lost as above. Seen from
+  32.3 MHz (31 ns) downward.
+
+Below 21.7 MHz (a period of more than six core cycles) every gap between the
+samples of a steady stream reaches the input pause, and every sweep ends at
+once as a short one.
 
 .. list-table::
    :header-rows: 1

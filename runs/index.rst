@@ -297,6 +297,19 @@ decided something is listed beside its row.
      - 1.470, 0.800 derivative
      - :doc:`r25_signoff_four`
 
+   * - R26
+     - 9981e26
+     - simulation only: the lowest ``adc_clk`` and the latency after an input
+       pause measured with a probe copy of the bench; the bench's allowance
+       for a sweep's last three sub-sweeps raised to three cycles
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`r26_clock_and_pause_figures`
+
 ``signoff.csv`` holds the figures that sign-off recorded in R25 for the four
 configurations. ``floorplan.png`` shows the placed base layout with its spare
 cells and ``layout.png`` the routed base layout, ``rev2_edit.png`` revision
