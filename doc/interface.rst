@@ -376,5 +376,7 @@ while the framer is still making up the four cycles it waited for the next
 sweep start. A sweep's last three complete sub-sweeps take up to 588 cycles
 when the next sweep start arrives one to three ADC cycles after the sweep's
 last sample, inside the four-cycle watch, and up to 589 cycles when the sweep
-ends on an input pause (specification, *Throughput and latency*). ``meander_single`` has the
-same figures, since its one engine is engine 0.
+ends on an input pause (specification, *Throughput and latency*). Each
+sub-sweep measured at 589 cycles was an odd one, on engine 1. ``meander_single``
+keeps within the same figures, since its one engine is engine 0; its
+sub-sweeps took at most 588 cycles after an input pause (run R26).

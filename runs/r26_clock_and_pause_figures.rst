@@ -66,7 +66,32 @@ the documents gave, and well inside the limit of 650. The flush starts six
 cycles after the sweep's last sample, and its accumulator, capped at four
 cycles' worth, gains back one cycle only on every 25 back-to-back steps, so a
 sub-sweep that needs only the first steps of the flush leaves nearly the whole
-wait late.
+wait late. Every sub-sweep at 589 cycles was an odd one (31 times sub-sweep
+11, 5 or 7, in the runs with the old allowance), so on engine 1, whose unwrap
+takes one cycle more.
+
+The derivative, with the same probe changes made to its copy of the bench and
+its cases written by its copy of the generator at one engine:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Input
+     - Simulations
+     - Largest latency
+   * - The first input above, 48 ADC clock offsets
+     - 48
+     - 588 in 25, 587 in 23
+   * - Random lengths, each ended by a pause of 300 ADC cycles
+     - 60
+     - 588 in 4, 587 in 11, never more
+   * - Random lengths and random gaps, as above
+     - 60
+     - 588 in 2, 587 in 7, never more
+
+All 168 passed. The derivative's last three sub-sweeps therefore stay within
+the base's figures.
 
 The lowest adc_clk
 ------------------
@@ -139,5 +164,7 @@ on the derivative, the same survivors as in R24.
 Not run
 -------
 
-No layout was run: the design is unchanged. The sign-off of the four
+No layout was run: the design is unchanged. The slow-clock simulations ran on
+the base only; the derivative has the same input FIFO and framer, and was not
+simulated at slow clocks. The sign-off of the four
 configurations on this commit is left to the release run.
