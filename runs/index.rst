@@ -310,6 +310,20 @@ decided something is listed beside its row.
      - n/a
      - :doc:`r26_clock_and_pause_figures`
 
+   * - R27
+     - 58769cf
+     - release 1.3: ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone,
+       four configurations in 75 minutes: SIGNOFF PASS with ``--release`` on
+       all four, every own check passed, exit 0; the same layouts and hand-off
+       views as R25's
+     - +0.529 base and revisions, +0.751 derivative
+     - 0
+     - +0.035, +0.063 derivative (fast)
+     - 0
+     - 0
+     - 1.470, 0.800 derivative
+     - :doc:`r27_release`
+
 ``signoff.csv`` holds the figures that sign-off recorded in R25 for the four
 configurations. ``floorplan.png`` shows the placed base layout with its spare
 cells and ``layout.png`` the routed base layout, ``rev2_edit.png`` revision

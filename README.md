@@ -36,9 +36,14 @@ one `make signoff SIGNOFF_FLAGS=--record` call in a clean clone of commit
 e7daa14, gave SIGNOFF PASS on all four configurations with the kit's extra
 DRC rules, and every own check passed on the four layouts in the same call,
 which exited 0 after 188 minutes. The commits after e7daa14 change documents,
-run records and `runs/signoff.csv` alone. Release 1.3 is not released yet:
-`signoff run --release` has not run on the four configurations. Every figure
-below is from R25, and `runs/index.rst` gives each run's commit.
+run records and `runs/signoff.csv` alone. Release 1.3 is commit 58769cf:
+run R27 (`runs/r27_release.rst`), one `make signoff SIGNOFF_FLAGS=--release`
+call in a clean clone of that commit, rebuilt the four layouts the same as
+R25's, gave SIGNOFF PASS with `--release` on all four configurations (nothing
+open, every main figure within 2% of `runs/signoff.csv`), and every own check
+passed; `make handoff` on those layouts wrote the same views as on R25's.
+Every figure below is from R25, which R27 repeated, and `runs/index.rst`
+gives each run's commit.
 
 The comparisons with earlier releases no longer hold for these layouts and
 are out of the build and CI: revision 1's base layers against release 1.1's
@@ -83,7 +88,7 @@ commits.
 | 1.0 | ad5c4c5 | base revision and revision 1 | R12, R13 |
 | 1.1 | fb0d65d | both revisions with spare grid, fixed outline and revision ties | R15, R16 |
 | 1.2 | a9d805c | revision 2 in metal alone, beside both earlier revisions | R17, R18, R19 |
-| 1.3 | not released yet | adds the single-engine derivative and mends four faults of the shared RTL; all four configurations signed off at e7daa14 (R25); the release bars are open | R20 to R25 |
+| 1.3 | 58769cf | adds the single-engine derivative and mends four faults of the shared RTL; all four configurations signed off at e7daa14 (R25) and released at 58769cf (R27) | R20 to R27 |
 
 ## Status
 
