@@ -17,9 +17,13 @@ block takes at most one sample per core cycle. With ``core_clk`` at 130 MHz,
 ``adc_clk`` may run down to 40 MHz (a period of 25 ns), the lowest rate the
 block is rated for. Below 36 MHz a sweep whose start waited behind a flush can
 end after its first 16 samples and be lost, and back-to-back sweeps can flush
-and hold the input off (specification, *Throughput and latency*). ``adc_clk`` may stop two rising edges after the last
-handshake, not earlier, or the last sample stays in the input FIFO until it
-runs again.
+and hold the input off (specification, *Throughput and latency*).
+
+``adc_clk`` may stop two rising edges after the last handshake. One is enough
+in simulation, since the edge after the handshake writes the sample into the
+input FIFO (run R26), and the second is margin. A clock that stops at the
+handshake edge leaves the last sample in the input FIFO until it runs again,
+so the sweep's last sub-sweep does not come out.
 
 The AXI4-Lite interface runs on the host's 65 MHz clock, which the chip's
 clock controller makes by dividing ``core_clk`` by two. The block does not

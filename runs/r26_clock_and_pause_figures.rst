@@ -150,6 +150,33 @@ which leaves that margin, and say what happens below 36 MHz. A steady stream
 reaches the pause only once the ADC period exceeds six core cycles
 (46.15 ns): 46 ns did not, 47 ns did in every sweep.
 
+Stopping adc_clk
+----------------
+
+The integration notes let ``adc_clk`` stop two rising edges after the last
+handshake. The probe copy gained a plusarg that stops the ADC clock, held
+low, once it has risen a given number of times after the edge of the last
+sample's handshake. A whole sweep at 8 ns, twelve ADC clock offsets each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rising edges after the last handshake
+     - 0
+     - 1
+     - 2
+     - 3
+   * - Simulations that pass
+     - 0 of 12
+     - 12 of 12
+     - 12 of 12
+     - 12 of 12
+
+With no edge, the last sample stays in the input FIFO's input register and
+sub-sweep 14 never comes out. One edge writes it into the FIFO, and the core
+side then reads it through the pointer's synchronizer at ``core_clk``. The
+notes keep two edges, one of them margin, and now say so.
+
 Bench and checks after the change
 ---------------------------------
 

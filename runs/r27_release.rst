@@ -113,6 +113,13 @@ Hand-off views
 SPEF at three corners, both SDC files and the view check) are byte for byte
 those of the ``make handoff`` run on R25's layouts.
 
+Continuous integration
+----------------------
+
+``.ci/run`` passed with an empty HOME in a clean clone of db03b71, alone on
+the machine, in 1,042 s, with 27.8 GB of memory in use at its peak (sampled
+every 30 s). The commits after db03b71 change documents and run records only.
+
 Not run here
 ------------
 
