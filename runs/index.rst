@@ -324,6 +324,20 @@ decided something is listed beside its row.
      - 1.470, 0.800 derivative
      - :doc:`r27_release`
 
+   * - R28
+     - 3a90fe0
+     - simulation only: the latency of a sweep's last three complete
+       sub-sweeps over inputs in which two waits add (at most 593 cycles) and
+       under pauses inside a sweep, with a probe copy of the bench on all four
+       configurations; the bench's allowance raised to 600 cycles
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`r28_tail_latency`
+
 ``signoff.csv`` holds the figures that sign-off recorded in R25 for the four
 configurations. ``floorplan.png`` shows the placed base layout with its spare
 cells and ``layout.png`` the routed base layout, ``rev2_edit.png`` revision
