@@ -136,8 +136,10 @@ Second review
        times. This happens about once in 25 sweeps, so a short bench passes.
      - high
      - The framer waits four cycles for the next sweep start before it
-       flushes. Flush steps are paced from the last sample's step, so the
-       wait is made up by back-to-back steps and the latency stays fixed.
+       flushes. Flush steps are paced from the last sample's step, so
+       back-to-back steps at the start of the flush make up the wait, one
+       cycle in 25 steps, and the latency stays within the specification's
+       figures.
      - ``back_to_back``, with sweep boundaries placed on an empty FIFO
        cycle.
    * - DR-12

@@ -100,14 +100,14 @@ The packet builder can timestamp the phase words by a fixed offset. We count
 in core cycles from the ADC handshake of a sub-sweep's last sample to the
 output handshake of its bin 255, with ``m_axis_phase_tready`` high. That
 offset is ``LATENCY_CYCLES`` = 584 cycles. Every sub-sweep lies within two
-cycles of it. A sweep's last three complete sub-sweeps take up to 588 cycles
-when the next sweep start follows the sweep's last sample by one to three ADC
-cycles, and up to 589 cycles when the sweep ends on an input pause
-(*Meander-OFDR interface*, "Latency"). The testbench's runs measure 582 to 588
-cycles on the RTL (*Top-level testbench*, "Checks"), and it allows up to 589
-for those sub-sweeps. A stall of the phase stream delays the words
-behind it by the length of the stall, so the fixed offset holds only while the
-packet builder keeps up.
+cycles of it, except a sweep's last three complete sub-sweeps, which take up to
+600 cycles (*Meander-OFDR interface*, "Latency"). The testbench holds every
+sub-sweep to these figures (*Top-level testbench*, "Checks"). They hold while
+the samples of each sweep arrive on consecutive ADC cycles. A pause of
+``tvalid`` that does not end the sweep delays every sub-sweep in flight by its
+length, so the front end should not pause inside a sweep. A stall of the phase
+stream delays the words behind it by the length of the stall, so the fixed
+offset holds only while the packet builder keeps up.
 
 Pins and supplies
 -----------------
@@ -457,8 +457,9 @@ sub-sweep numbers in their tag, and the sub-sweeps leave one after the other,
 never interleaved. ``CONFIG`` reads 0x0201 (one engine, revision 2),
 ``REFERENCE_VALID`` sets only its even bits, ``WINDOW1`` answers DECERR and
 ``WINDOW0`` is the only window table. The latency offset is the same,
-``LATENCY_CYCLES`` = 584 core cycles within two, from the ADC handshake of a
-processed sub-sweep's last sample to the output handshake of its bin 255.
+``LATENCY_CYCLES`` = 584 core cycles within two, and up to 600 for a sweep's
+last three complete sub-sweeps, from the ADC handshake of a processed
+sub-sweep's last sample to the output handshake of its bin 255.
 
 Outline, pins and grid
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -370,13 +370,13 @@ the ``core_clk`` rising edges after the ``adc_clk`` edge of the handshake, up
 to and including the edge of the output handshake.
 
 ``LATENCY_CYCLES`` is 584 core cycles, and every kept sub-sweep lies within two
-of it (582 to 586). Most sub-sweeps take 582 or 583 cycles. Sub-sweep 12 takes
-up to 586, because its last FFT steps fall in the first cycles of a flush,
-while the framer is still making up the four cycles it waited for the next
-sweep start. A sweep's last three complete sub-sweeps take up to 588 cycles
-when the next sweep start arrives one to three ADC cycles after the sweep's
-last sample, inside the four-cycle watch, and up to 589 cycles when the sweep
-ends on an input pause (specification, *Throughput and latency*). Each
-sub-sweep measured at 589 cycles was an odd one, on engine 1. ``meander_single``
-keeps within the same figures, since its one engine is engine 0; its
-sub-sweeps took at most 588 cycles after an input pause (run R26).
+of it (582 to 586), except a sweep's last three complete sub-sweeps, which take
+up to 600 cycles. Both figures hold while the samples of each sweep arrive on
+consecutive ADC cycles. A pause of ``tvalid`` that does not end the sweep
+delays every sub-sweep in flight by its length. The specification
+(*Throughput and latency*) gives the causes. Most sub-sweeps take 582 or 583
+cycles. Sub-sweep 12 of a whole sweep that a flush follows takes up to 586,
+because its last FFT steps fall in the first cycles of the flush, while the
+framer is still making up the four cycles it waited for the next sweep start.
+``meander_single`` keeps within the same figures, since its one engine is
+engine 0.

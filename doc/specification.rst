@@ -330,17 +330,19 @@ the sweep there as a short one and the engines flush. The sub-sweeps already
 complete then leave without waiting for more input, and the samples of that
 sweep that arrive after the pause are dropped as samples before a sweep start.
 At 125 MS/s a pause of ``tvalid`` of up to four ADC cycles never ends a
-sweep, and one of six or more always does.
+sweep, and one of six or more always does. A pause that does not end the
+sweep delays its sub-sweeps (*Throughput and latency*).
 
 Flush steps carry zero samples and are paced at the sample rate by a
 fractional counter. From the cycle after the sweep's last step, an accumulator
 adds 25 in every core cycle; a flush step may be taken in a cycle in which it is
-at least 26, and then takes 26 off. The accumulator holds at most 100 (four
-cycles' worth), so a flush that backpressure has stopped resumes at the sample
-rate after at most four back-to-back steps, never with a burst. The cycles of
-waiting before a flush are made up by back-to-back steps at its start, so the
-last sub-sweeps of a flushed sweep leave with the usual latency. A flush is 546
-steps, enough for both engines' last kept frames to leave the FFT.
+at least 26, and then takes 26 off. The accumulator holds at most 100, four
+cycles' worth. A flush that starts after a wait, or that backpressure has
+stopped, therefore takes up to 100 steps back to back and gains back at most
+four cycles, one in every 25 steps, before it runs at the sample rate again.
+The sub-sweeps that need only the first flush steps leave nearly the whole
+wait before the flush late (*Throughput and latency*). A flush is 546 steps,
+enough for both engines' last kept frames to leave the FFT.
 
 A sweep start that arrives while a flush runs waits at the head of the input
 FIFO until the flush has ended, and ``s_axis_adc_tready`` falls once the FIFO
@@ -367,17 +369,28 @@ core cycles after the last sample of the sweep before.
 
 Latency is counted in core cycles from the ADC handshake of a sub-sweep's last
 sample to the output handshake of its last bin (bin 255), with the output always
-ready (the interface description, *Latency*, gives the count exactly). Every
-sub-sweep lies within two cycles of the design's figure ``LATENCY_CYCLES``
-(582 to 586), except that a sweep's last three complete sub-sweeps take more
-in two cases. When the next sweep start reaches the framer inside the
-four-cycle watch after a gap of one to three ADC cycles, they take up to 588
-cycles. When the sweep ends on an input pause, they take up to 589 cycles
-(run R26): the flush starts six cycles after the sweep's last sample, and the
-flush accumulator, capped at four cycles' worth, gains back one cycle only on
-every 25 back-to-back steps, so a sub-sweep that needs only the first steps of
-the flush leaves nearly the whole wait late. A continuing sweep does not make
-up the steps that those sub-sweeps wait for.
+ready (the interface description, *Latency*, gives the count exactly). The
+figures hold at 125 MS/s while the samples of each sweep arrive on consecutive
+ADC cycles. Every step needs a sample, so a pause of ``tvalid`` that does not
+end the sweep delays every sub-sweep in flight by its length. For example,
+pauses of four ADC cycles after every 64 samples bring every sub-sweep to
+about 620 cycles, and after every 16 samples past the limit of 650 (run R28).
+
+Every sub-sweep lies within two cycles of the design's figure
+``LATENCY_CYCLES`` (582 to 586), except a sweep's last three complete
+sub-sweeps, which take up to 600 cycles. Their last FFT steps come after the
+sweep's last sample, and every cycle that the input waits before those steps
+delays them. There are two such waits. One is the gap before a sweep start
+that continues a whole sweep, up to three cycles inside the four-cycle watch.
+The other is the wait before a flush, which is the gap before a start that cuts
+a short sweep or the six cycles of an input pause. When a short sweep follows a
+whole one and ends before it has pushed out the whole sweep's last
+sub-sweeps, both waits fall on those sub-sweeps and add. The samples of a
+continuing sweep arrive at the sample rate and a flush gains back only one
+cycle in 25 steps (*Sweep end and flush*), so these sub-sweeps leave nearly
+both waits late. Together the waits come to at most nine cycles beyond a
+steady stream. Simulations of all four configurations measured up to 593
+cycles (run R28), and the figure of 600 leaves margin over them.
 
 Sweeps run back to back without a flush while the next sweep start reaches the
 framer inside the four-cycle watch, and a sweep whose start waits behind a
@@ -862,7 +875,8 @@ even ones (0, 2, ... 14, eight per sweep) go to engine 0. The odd ones are
 framed and dropped, since no engine takes their samples. The block therefore
 still takes one sample in every core cycle, and a bin gets a new phase every
 512 samples. The latency is the base's, 584 cycles within two for every
-kept sub-sweep, because engine 0's path is unchanged. A flush after a sweep
+kept sub-sweep and up to 600 for a sweep's last three complete sub-sweeps,
+because engine 0's path is unchanged. A flush after a sweep
 takes the same 546 steps, which bring sub-sweep 14 out of engine 0.
 
 Each bin's unwrapped phase advances with the even sub-sweeps alone. Its

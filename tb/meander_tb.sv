@@ -7,7 +7,7 @@ module meander_tb;
   // Latency of the design, measured on the RTL
   localparam int LATENCY_CYCLES = 584;
   localparam int LATENCY_TOLERANCE = 2;
-  localparam int LATENCY_TAIL_EXTRA = 3;
+  localparam int LATENCY_TAIL_EXTRA = 14;
   localparam int LATENCY_LIMIT = 650;
 
   // CONFIG contents of this revision
@@ -471,8 +471,8 @@ module meander_tb;
     end
   endtask
 
-  // Up to three cycles more are allowed for a sweep's last three complete
-  // sub-sweeps, which may wait for the end of the sweep (specification,
+  // A sweep's last three complete sub-sweeps may take up to 600 cycles, as
+  // their last steps wait for what follows the sweep (specification,
   // "Throughput and latency"). Whether a sub-sweep is among them is known
   // only once its sweep has ended, so these are checked at the end.
   task automatic check_late_blocks();

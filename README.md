@@ -68,7 +68,7 @@ ran in its flow up to the same commit.
 | `core_clk` tree, every register and SRAM pin, slow corner | 3.0 ns insertion, 0.6 ns skew | 1.860 to 2.239 ns, 0.379 ns | 1.860 to 2.239 ns, 0.379 ns | 1.860 to 2.240 ns, 0.380 ns | 1.685 to 2.111 ns, 0.425 ns (`make check-clock-tree` on each corner's own parasitics) |
 | Idle standard-cell power, from the bench's idle and sustained runs | at most 15% of full load | 4.19% (4.678 mW idle) | 4.19% | 4.18% | 7.16% (4.379 mW idle) (`make idle-power`) |
 | Throughput | 1000 samples per 1000 offered | 1000 | 1000 | 1000 | 1000 (bench `workload`) |
-| Latency | at most 650 core cycles | 586: 582 to 586 for every sub-sweep, up to 588 for a sweep's last three after a close next start and up to 589 after an input pause (R26) | 586 | 586 | 586 |
+| Latency | at most 650 core cycles | 586: 582 to 586 for every sub-sweep, up to 600 for a sweep's last three complete ones (at most 593 measured, R28), with each sweep's samples on consecutive ADC cycles | 586 | 586 | 586 |
 | Cells added or moved by the change | at most 300 (late change); none (revision 2, metal only) | n/a | 23 added (spare flops renamed by the edit), 0 moved | 0 added, removed, resized or moved; 122 spares reconnected | n/a |
 | Masks of revision 2 | metal and via layers alone against revision 1 | n/a | n/a | only Metal1 to Metal5 and Via1 to Via4 change (`make rev2-masks`) | n/a |
 | DRC (main and extra rules), LVS, antennas, router violations | none | clean | clean | clean | clean |
